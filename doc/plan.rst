@@ -187,7 +187,8 @@ With ``pM = lin(post(M(i,k), BM(i,k))) >> 8`` and ``pI = lin(post(I(i,k), BI(i,k
 * ``cM = OM(i+1,k+1)``, ``cI = OI(i+1,k)`` and ``cD = OD(i,k+1)``, each MINF outside rows 1 to L and nodes 1 to M
 * ``cE = OEu(i)``, the value of ending the domain at residue i
 
-the fill computes, choosing the first of the listed candidates that attains the maximum:
+the fill computes the following.
+Where candidates tie, the end of the domain wins, then the first of the others in the order listed, so that flank residues with no posterior are left to N, J and C:
 
 * ``OM(i,k) = oadd(max(cM, cI, cD, cE), pM)``, pointer ``pm`` = 0 (M), 1 (I), 2 (D) or 3 (end)
 * ``OI(i,k) = oadd(max(cM, cI), pI)``, pointer ``pi`` = 0 (M) or 1 (I)
@@ -199,7 +200,7 @@ The special states of the OA path are kept per position p = 0 to L-1, where posi
 
 * ``OB(p)`` is the largest ``OM(p+1,k)`` over k, and ``entry(p)`` is the smallest k that attains it (1 when every value is MINF)
 * ``ON(L) = MINF``, ``OJ(L) = 0``, ``ON(p) = max(ON(p+1), OB(p))`` and ``OJ(p) = max(OJ(p+1), OB(p))``
-* ``nb(p) = OB(p) >= ON(p+1)`` and ``jb(p) = OB(p) >= OJ(p+1)``: the path begins a domain at residue p + 1 rather than staying in N or J
+* ``nb(p) = OB(p) > ON(p+1)`` and ``jb(p) = OB(p) > OJ(p+1)``: the path begins a domain at residue p + 1 only where that gains over staying in N or J
 
 Ending a domain follows the same strip-synchronous rule as Forward.
 For a row i of strip s, ``OJh(s) = OJ(min(L, sP + P))`` and
@@ -222,6 +223,8 @@ Traceback walks the OA pointers forward from position 0 in state N and gives one
   Pointer ``pd`` leads to M(i+1,k+1) or D(i,k+1).
 * At the end of a domain at residue i, the walk goes to J at position i when ``ej(i)`` is set, and otherwise to C, which emits every remaining residue.
 * A move to a row above L or a node above M ends the domain at the current row instead.
+
+J itself is exact in the walk, so an alignment can begin its next domain inside the strip where the previous one ended, while the posterior domain bounds follow the strip-synchronous rule.
 
 Domain definition
 ~~~~~~~~~~~~~~~~~

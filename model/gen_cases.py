@@ -1,0 +1,402 @@
+# Wollongong-PDD test cases
+
+import argparse
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import pdd_model as model
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES_DIR = os.path.join(ROOT, "tests", "cases")
+PES = 8
+SWEEP_GAP = 4
+BATCH_START = 100
+
+
+# synthetic profiles and sequences
+
+def make_profile(rng, nodes):
+    rows, consensus = [], []
+    for _ in range(nodes):
+        best = rng.randrange(20)
+        emission = [rng.randint(-64, -12) for _ in range(20)]
+        emission[best] = 32 + rng.randint(-3, 3)
+        transitions = [-2, -rng.randint(64, 80), -rng.randint(64, 80),
+                       -12 + rng.randint(-2, 2), -21 + rng.randint(-2, 2),
+                       -8 + rng.randint(-2, 2), -28 + rng.randint(-3, 3)]
+        rows.append(emission + transitions)
+        consensus.append(best)
+    profile = model.Profile(rows)
+    profile.consensus = consensus
+    return profile
+
+
+def make_config(nodes, length=100, **extra):
+    loop = round(16 * math.log2(length / (length + 3)))
+    move = round(16 * math.log2(3 / (length + 3)))
+    entry = round(16 * math.log2(2 / (nodes * (nodes + 1))))
+    config = model.Config(tNN=loop, tNB=move, tEC=-16, tEJ=-16, tCC=loop, tCT=move,
+                          tJJ=loop, tJB=move, entry=entry)
+    for name, value in extra.items():
+        setattr(config, name, value)
+    return config
+
+
+def background(rng, count):
+    return [rng.randrange(20) for _ in range(count)]
+
+
+def homolog(rng, profile, first, last, substitution=0.0, indel=0.0):
+    out = []
+    for k in range(first, last + 1):
+        if rng.random() < indel / 2:
+            continue
+        if rng.random() < substitution:
+            out.append(rng.randrange(20))
+        else:
+            out.append(profile.consensus[k - 1])
+        if rng.random() < indel / 2:
+            out.append(rng.randrange(20))
+    return out
+
+
+def domain_envelope(rng, profile, length, domains=1, substitution=0.12, indel=0.03):
+    # draw the domains first, then spread the rest as flanks and linkers
+    parts = []
+    room = length
+    for _ in range(domains):
+        span = min(profile.length, max(4, room // domains - rng.randint(2, 8)))
+        first = rng.randint(1, profile.length - span + 1)
+        part = homolog(rng, profile, first, first + span - 1, substitution, indel)[:max(1, room - 2)]
+        parts.append(part)
+        room -= len(part)
+    room = max(0, room)
+    cuts = sorted(rng.randint(0, room) for _ in range(len(parts)))
+    gaps = [b - a for a, b in zip([0] + cuts, cuts + [room])]
+    residues = background(rng, gaps[0])
+    for part, gap in zip(parts, gaps[1:]):
+        residues += part + background(rng, gap)
+    return residues[:length]
+
+
+# ingress stream
+
+class Stream:
+    def __init__(self):
+        self.items = []
+
+    def config(self, config):
+        for index, value in config.words():
+            self.items += model.config_beats(index, value)
+
+    def write(self, index, value):
+        self.items += model.config_beats(index, value)
+
+    def profile(self, profile):
+        self.items += model.profile_beats(profile)
+
+    def partial_profile(self, profile, nodes):
+        self.items += model.profile_beats(profile)[:1 + 4 * nodes]
+
+    def envelope(self, ident, residues):
+        self.items += model.envelope_beats(ident, residues)
+
+    def reset(self, cycles=8):
+        self.items.append((model.TAG_RESET, cycles))
+
+
+# cases
+
+def case_workload():
+    rng = random.Random(101)
+    profile = make_profile(rng, 256)
+    stream = Stream()
+    stream.config(make_config(256, 128))
+    stream.profile(profile)
+    for n in range(12):
+        stream.envelope(0x1000 + n, domain_envelope(rng, profile, 128, domains=1 + n % 2))
+    return stream, {"workload": 1}
+
+
+def case_dr1_tandem():
+    rng = random.Random(102)
+    profile = make_profile(rng, 48)
+    stream = Stream()
+    stream.config(make_config(48, 96))
+    stream.profile(profile)
+
+    # first repeat ends at 44, second begins at 46, both in strip 5
+    unit = lambda first, last: homolog(rng, profile, first, last)
+    stream.envelope(0x2001, background(rng, 2) + unit(7, 48) + background(rng, 1) + unit(1, 48) + background(rng, 3))
+
+    # single long domain over residues 41 to 88
+    stream.envelope(0x2002, background(rng, 40) + unit(1, 48) + background(rng, 8))
+
+    # repeats at 1 to 42 and 45 to 92
+    stream.envelope(0x2003, unit(7, 48) + background(rng, 2) + unit(1, 48) + background(rng, 4))
+
+    # first repeat ends in strip 4, second begins in strip 5
+    stream.envelope(0x2004, background(rng, 2) + unit(13, 48) + background(rng, 3) + unit(1, 48) + background(rng, 7))
+    return stream, {}
+
+
+def case_dr2_switch():
+    rng = random.Random(103)
+    profile_a = make_profile(rng, 96)
+    profile_b = make_profile(rng, 64)
+    stream = Stream()
+    stream.config(make_config(96, 40))
+    stream.profile(profile_a)
+    for n in range(10):
+        stream.envelope(0x3000 + n, domain_envelope(rng, profile_a, rng.randint(20, 40)))
+
+    # profile B and new thresholds behind the backlog
+    stream.profile(profile_b)
+    stream.write(8, make_config(64).entry)
+    stream.write(11, 384)
+    stream.write(12, 320)
+    for n in range(6):
+        source = profile_b if n % 3 else profile_a
+        stream.envelope(0x3100 + n, domain_envelope(rng, source, rng.randint(20, 40)))
+    return stream, {}
+
+
+def case_dr3_reset():
+    rng = random.Random(104)
+    profile_a = make_profile(rng, 128)
+    profile_b = make_profile(rng, 200)
+    stream = Stream()
+    stream.config(make_config(128, 24))
+    stream.profile(profile_a)
+    stream.envelope(0x4001, domain_envelope(rng, profile_a, 20))
+    stream.envelope(0x4002, domain_envelope(rng, profile_a, 24))
+
+    # reset after node 100 of a load, then an envelope at once
+    stream.partial_profile(profile_b, 100)
+    stream.reset(8)
+    stream.envelope(0x4003, domain_envelope(rng, profile_b, 16))
+
+    # complete load and scored envelopes
+    stream.config(make_config(200, 32))
+    stream.profile(profile_b)
+    for n, length in enumerate((16, 40, 29, 33)):
+        stream.envelope(0x4010 + n, domain_envelope(rng, profile_b, length))
+    return stream, {"resets": 1}
+
+
+def case_dr7_codes():
+    rng = random.Random(107)
+    profile = make_profile(rng, 80)
+    stream = Stream()
+    stream.config(make_config(80, 40, begin_thr=256, end_thr=320))
+    stream.profile(profile)
+    codes = list(range(20, 32))
+    for n, length in enumerate((30, 45, 17, 64, 8, 36)):
+        residues = domain_envelope(rng, profile, length, substitution=0.05)
+        if length == 17:
+            residues = [codes[r % 12] for r in range(length)]
+        else:
+            for r in range(length):
+                if rng.random() < 0.08:
+                    residues[r] = rng.choice(codes)
+        if n == 0:
+            residues[:12] = codes
+        stream.envelope(0x7000 + n, residues)
+    return stream, {}
+
+
+def case_dr9_lengths():
+    rng = random.Random(109)
+    profile = make_profile(rng, 120)
+    stream = Stream()
+    stream.config(make_config(120, 64))
+    stream.profile(profile)
+    for n, length in enumerate((1, 7, 8, 9, 63, 83, 127, 128, 2, 15, 17, 41)):
+        if length < 12:
+            first = rng.randint(1, profile.length - length + 1)
+            residues = homolog(rng, profile, first, first + length - 1)
+        else:
+            residues = domain_envelope(rng, profile, length, domains=1 + (length > 80))
+        stream.envelope(0xFF00 + n, residues)
+    return stream, {}
+
+
+def case_backpressure():
+    rng = random.Random(105)
+    profile = make_profile(rng, 100)
+    stream = Stream()
+    stream.config(make_config(100, 30))
+    stream.profile(profile)
+    for n, length in enumerate((12, 40, 5, 30, 20, 64, 9, 33)):
+        stream.envelope(0x5000 + n, domain_envelope(rng, profile, length))
+    return stream, {"stall_egress": 1}
+
+
+def case_queue_full():
+    rng = random.Random(106)
+    profile = make_profile(rng, 64)
+    stream = Stream()
+    stream.config(make_config(64, 8))
+    stream.profile(profile)
+    for n in range(4):
+        stream.envelope(0x6000 + n, domain_envelope(rng, profile, 16))
+
+    # two queue words each, enough to fill the queue behind two batches
+    for n in range(140):
+        first = rng.randint(1, profile.length - 7)
+        stream.envelope(0x6100 + n, homolog(rng, profile, first, first + 7, substitution=0.15))
+    return stream, {"stall_egress": 1}
+
+
+def case_reset_mid():
+    rng = random.Random(108)
+    profile_a = make_profile(rng, 90)
+    profile_b = make_profile(rng, 70)
+    stream = Stream()
+    stream.config(make_config(90, 40))
+    stream.profile(profile_a)
+    for n in range(6):
+        stream.envelope(0x8000 + n, domain_envelope(rng, profile_a, 40))
+
+    # reset with a batch in flight, then an envelope at once
+    stream.reset(8)
+    stream.envelope(0x8100, domain_envelope(rng, profile_b, 24))
+
+    # fresh configuration, load and envelopes
+    stream.config(make_config(70, 30))
+    stream.profile(profile_b)
+    for n, length in enumerate((30, 18, 27, 35)):
+        stream.envelope(0x8200 + n, domain_envelope(rng, profile_b, length))
+    return stream, {"resets": 1}
+
+
+CASES = {
+    "workload": case_workload,
+    "dr1_tandem": case_dr1_tandem,
+    "dr2_switch": case_dr2_switch,
+    "dr3_reset": case_dr3_reset,
+    "dr7_codes": case_dr7_codes,
+    "dr9_lengths": case_dr9_lengths,
+    "backpressure": case_backpressure,
+    "queue_full": case_queue_full,
+    "reset_mid": case_reset_mid,
+}
+
+
+# cycle estimate
+
+def batch_cycles(lengths):
+    strips = max((length + PES - 1) // PES for length in lengths)
+    return 6 * strips * (model.NODES + PES - 1 + SWEEP_GAP) + BATCH_START
+
+
+def summarize(items):
+    summary = {"envelopes": 0, "scored": 0, "errors": 0, "full_size": 0, "batches": 0, "cycles": 0,
+               "flagged": 0, "nodes": 0}
+    batch = []
+
+    def close():
+        if batch:
+            summary["batches"] += 1
+            summary["cycles"] += batch_cycles(batch)
+            batch.clear()
+
+    for event in model.parse_stream(items):
+        kind = event[0]
+        if kind == "envelope":
+            summary["envelopes"] += 1
+            residues, profile = event[2], event[3]
+            if profile is None:
+                summary["errors"] += 1
+                continue
+            summary["scored"] += 1
+            summary["full_size"] += len(residues) == model.MAX_RESIDUES
+            batch.append(len(residues))
+            if len(batch) == 4:
+                close()
+        else:
+            close()
+            if kind == "load":
+                summary["cycles"] += 4 * event[1] + 1
+            elif kind == "profile":
+                summary["nodes"] = event[1].length
+            elif kind == "reset":
+                summary["cycles"] += event[1] + 6
+    close()
+    return summary
+
+
+# case files
+
+def hex_line(tag, data):
+    return "%X%032X" % (tag, data & ((1 << 128) - 1))
+
+
+def write_hex(path, items):
+    with open(path, "w") as handle:
+        for tag, data in items:
+            handle.write(hex_line(tag, data) + "\n")
+        handle.write(hex_line(model.TAG_END, 0) + "\n")
+
+
+def read_hex(path):
+    items = []
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if not line or line.startswith("//"):
+                continue
+            tag, data = int(line[0], 16), int(line[1:], 16)
+            if tag == model.TAG_END:
+                break
+            items.append((tag, data))
+    return items
+
+
+def generate(name, out_dir):
+    stream, extra = CASES[name]()
+    out = model.run_stream(stream.items, PES)
+    summary = summarize(stream.items)
+    flagged = 0
+    for tag, data in out:
+        if tag in (model.TAG_BEAT, model.TAG_LAST) and data & 15 == model.REC_HEADER:
+            flagged += data >> 48 & 1
+    summary["flagged"] = flagged
+    summary["beats_in"] = sum(tag in (model.TAG_BEAT, model.TAG_LAST) for tag, _ in stream.items)
+    summary["beats_out"] = sum(tag in (model.TAG_BEAT, model.TAG_LAST) for tag, _ in out)
+    summary["lane_pes"] = PES
+    summary.update(extra)
+
+    write_hex(os.path.join(out_dir, name + ".in.hex"), stream.items)
+    write_hex(os.path.join(out_dir, name + ".out.hex"), out)
+    with open(os.path.join(out_dir, name + ".info"), "w") as handle:
+        for key, value in summary.items():
+            handle.write("%s %s\n" % (key, value))
+    return summary
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*")
+    parser.add_argument("--out", default=CASES_DIR)
+    args = parser.parse_args()
+    names = args.names or list(CASES)
+    os.makedirs(args.out, exist_ok=True)
+
+    print("%-14s %9s %6s %6s %5s %7s %8s %9s" % ("case", "envelopes", "scored", "errors", "full",
+                                                 "batches", "flagged", "cycles"))
+    for name in names:
+        if name not in CASES:
+            sys.exit("unknown case %s" % name)
+        s = generate(name, args.out)
+        print("%-14s %9d %6d %6d %5d %7d %8d %9d" % (name, s["envelopes"], s["scored"], s["errors"],
+                                                     s["full_size"], s["batches"], s["flagged"], s["cycles"]),
+              flush=True)
+    print("cases written to %s" % args.out)
+
+
+if __name__ == "__main__":
+    main()
