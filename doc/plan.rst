@@ -271,7 +271,7 @@ Node skew
 ~~~~~~~~~
 
 All lanes see the same node at the same time.
-The emission is selected from the broadcast node for each PE's residue and delayed by the PE's position (j steps in F and R, P - 1 - j in B).
+The emission is selected from the broadcast node for each PE's residue and delayed by the PE's position (j + 1 steps in F and R, P + 1 - j in B, since the emission add is the last stage of M).
 The transitions move along the PE chain in the sweep's direction, one step a PE.
 
 Because of the skew, the tile and the pointers are addressed by anti-diagonal ``d = k + j`` (1 to 256 + P - 1).
@@ -371,7 +371,7 @@ Tile words
   A partial word of diagonal d (below P) is written to its own address and read back in the free cycle of the step that computes diagonal d + 256, and the merged word is written in its place.
 
 Edge words
-  Words 0 to 127 hold the boundary row that strip s passes to strip s - 1 in B: nodes 2w and 2w + 1 in word w, each 64 bits as {OI(i,k), OM(i,k), BI(i,k), Mn(i,k)}, Mn in the low bits.
+  Words 0 to 127 hold the boundary row that strip s passes to strip s - 1 in B: node slots 2w and 2w + 1 (node k is slot k - 1) in word w, slot 2w in the low half, each 64 bits as {OI(i,k), OM(i,k), BI(i,k), Mn(i,k)}, Mn in the low bits.
   Words 128 to 191 hold the forward row records, rows 2w - 255 and 2w - 254 in word w, each 64 bits as {0, Bx(i-1), Bu(i-1), E(i)}, E in the low bits.
   Words 192 to 207 hold the traceback records, positions 8(w - 192) to 8(w - 192) + 7 in word w, 16 bits each as {0, ej(p+1), jb(p), nb(p), entry(p) - 1}, entry in the low 8 bits.
 
