@@ -298,10 +298,15 @@ module pdd_packer
   end
 
   always_ff @(posedge clk)
-    if (out_free && (spare_valid || beat_go)) begin
+    if (out_free && (spare_valid || beat_go))
       m_axis_tdata <= spare_valid ? spare_data : beat_data;
+
+  // clear TLAST in reset so that no egress control is unknown
+  always_ff @(posedge clk)
+    if (!rst_n)
+      m_axis_tlast <= 1'b0;
+    else if (out_free && (spare_valid || beat_go))
       m_axis_tlast <= spare_valid ? spare_last : beat_last;
-    end
 
   always_ff @(posedge clk)
     if (!out_free && beat_go) begin
