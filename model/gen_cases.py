@@ -34,6 +34,20 @@ def make_profile(rng, nodes):
     return profile
 
 
+def make_extreme_profile(rng, nodes):
+    profile = make_profile(rng, nodes)
+    rows = [list(node) for node in profile.nodes]
+
+    # Forbid three residues at every node with scores near the lowest finite one. A forbidden cell
+    # then clamps, and the transition add that follows it falls below the range in Forward and Backward.
+    for k, row in enumerate(rows):
+        for code in rng.sample([c for c in range(20) if c != profile.consensus[k]], 3):
+            row[code] = -32600 + rng.randint(-160, 100)
+    extreme = model.Profile(rows)
+    extreme.consensus = profile.consensus
+    return extreme
+
+
 def make_config(nodes, length=100, **extra):
     loop = round(16 * math.log2(length / (length + 3)))
     move = round(16 * math.log2(3 / (length + 3)))
@@ -161,6 +175,13 @@ def case_dr2_switch():
     for n in range(6):
         source = profile_b if n % 3 else profile_a
         stream.envelope(0x3100 + n, domain_envelope(rng, source, rng.randint(20, 40)))
+
+    # profile C with scores at the saturation limits
+    profile_c = make_extreme_profile(rng, 40)
+    stream.profile(profile_c)
+    stream.write(8, make_config(40).entry)
+    for n in range(6):
+        stream.envelope(0x3200 + n, domain_envelope(rng, profile_c, rng.randint(16, 32), substitution=0.2))
     return stream, {}
 
 
@@ -228,6 +249,13 @@ def case_backpressure():
     rng = random.Random(105)
     profile = make_profile(rng, 100)
     stream = Stream()
+
+    # Send four envelopes before the first load. Under the stall their error records fill the
+    # egress register and its spare, and the third has to wait in the packer.
+    early = random.Random(115)
+    for n in range(4):
+        stream.envelope(0x5f00 + n, background(early, 10 + n))
+
     stream.config(make_config(100, 30))
     stream.profile(profile)
     for n, length in enumerate((12, 40, 5, 30, 20, 64, 9, 33)):
