@@ -17,6 +17,7 @@ module pdd_ckpt_ctrl
   // sweep state
   input  logic [8:0]   step_en,
   input  logic [8:0]   step_early,
+  input  logic [8:0]   step_mid,
   input  logic [8:0]   step_late,
   input  logic [1:0]   sweep_pass,
   input  logic [4:0]   sweep_strip,
@@ -56,18 +57,43 @@ module pdd_ckpt_ctrl
   logic [9:0]   write_node;
   logic         write_active;
   logic [2:0]   write_slot;
-  logic         write_hit;
-  logic [1:0]   write_part;
-  logic [11:0]  write_word;
   logic [127:0] write_data;
   logic [111:0] image;
 
   assign write_node = {1'b0, step_late} - 10'(P - 1);
   assign write_active = step_en[5] && sweep_pass == PASS_F && step_late >= 9'(P - 1) && write_node < 10'd256;
   assign write_slot = write_node[2:0];
-  assign write_hit = write_active && (write_slot == 3'd2 || write_slot == 3'd5 || write_slot == 3'd7);
-  assign write_part = (write_slot == 3'd2) ? 2'd0 : (write_slot == 3'd5) ? 2'd1 : 2'd2;
-  assign write_word = 12'd96 * {7'd0, sweep_strip} + 12'd3 * {7'd0, write_node[7:3]} + {10'd0, write_part};
+
+  // Form the write word and enables a cycle ahead from the step in stage 1,
+  // which moves to stage 2 as the write cycle begins, so the memory pins come
+  // straight from registers.
+  logic [9:0]      ahead_node;
+  logic [2:0]      ahead_slot;
+  logic [1:0]      ahead_part;
+  logic            ahead_hit;
+  logic [11:0]     ahead_word;
+  logic [7:0]      write_address;
+  logic [RAMS-1:0] write_select;
+
+  assign ahead_node = {1'b0, step_mid} - 10'(P - 1);
+  assign ahead_slot = ahead_node[2:0];
+  assign ahead_part = (ahead_slot == 3'd2) ? 2'd0 : (ahead_slot == 3'd5) ? 2'd1 : 2'd2;
+  assign ahead_hit = step_en[4] && sweep_pass == PASS_F && step_mid >= 9'(P - 1) && ahead_node < 10'd256
+                  && (ahead_slot == 3'd2 || ahead_slot == 3'd5 || ahead_slot == 3'd7);
+  assign ahead_word = 12'd96 * {7'd0, sweep_strip} + 12'd3 * {7'd0, ahead_node[7:3]} + {10'd0, ahead_part};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      write_select <= '0;
+    else
+      for (int m = 0; m < RAMS; m++)
+        write_select[m] <= ahead_hit && ahead_word[11:8] == 4'(m);
+  end
+
+  always_ff @(posedge clk) begin
+    if (step_en[4])
+      write_address <= ahead_word[7:0];
+  end
 
   always_comb begin
     case (write_slot)
@@ -102,14 +128,14 @@ module pdd_ckpt_ctrl
     logic ce;
     logic we;
 
-    assign we = write_hit && write_word[11:8] == 4'(m);
+    assign we = write_select[m];
     assign ce = we || (read_hit && read_word[11:8] == 4'(m));
 
     pdd_sram_256x128 u_ram (
       .clk   (clk),
       .ce    (ce),
       .we    (we),
-      .addr  (we ? write_word[7:0] : read_word[7:0]),
+      .addr  (we ? write_address : read_word[7:0]),
       .wdata (write_data),
       .rdata (ram_rdata[m])
     );

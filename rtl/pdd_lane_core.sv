@@ -186,6 +186,7 @@ module pdd_lane_core
     .p_step      (p_step),
     .step_en     (step_en[8:0]),
     .step_early  (step_stage[0]),
+    .step_mid    (step_stage[1]),
     .step_late   (step_stage[2]),
     .sweep_pass  (sweep_pass),
     .sweep_strip (sweep_strip),

@@ -68,9 +68,7 @@ module pdd_pe
 
   logic en_early;
   logic en_late;
-  logic en_pair;
   logic en_join;
-  logic en_match;
   logic en_side;
   logic en_row;
   logic en_tile;
@@ -86,9 +84,7 @@ module pdd_pe
   // resolve step enables by pass
   assign en_early = backward ? step_en[2] : step_en[0];
   assign en_late = step_en[2];
-  assign en_pair = backward ? step_en[3] : step_en[1];
   assign en_join = backward ? step_en[4] : step_en[2];
-  assign en_match = backward ? step_en[5] : step_en[3];
   assign en_side = step_en[3];
   assign en_row = backward ? step_en[6] : step_en[4];
   assign en_tile = backward && step_en[3];
@@ -100,6 +96,35 @@ module pdd_pe
   assign en_sum = backward && step_en[7];
   assign en_oa = backward && step_en[7];
   assign en_best = backward && step_en[8];
+
+  // Register operand selects a cycle ahead, each PE with its own copies,
+  // so no mux in front of an adder or logsum waits for the shared decode.
+  // The registered pass lags the shared one only in a sweep's first p_valid
+  // cycle, where the early adds are forced to MINF instead.
+  (* keep *) logic backward_add;
+  (* keep *) logic backward_pair;
+  (* keep *) logic pair_x_sel;
+  (* keep *) logic pair_y_sel;
+  (* keep *) logic match_sel;
+  (* keep *) logic post_sel;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      backward_add <= 1'b0;
+      backward_pair <= 1'b0;
+      pair_x_sel <= 1'b0;
+      pair_y_sel <= 1'b0;
+      match_sel <= 1'b0;
+      post_sel <= 1'b0;
+    end else begin
+      backward_add <= backward;
+      backward_pair <= backward;
+      pair_x_sel <= backward ? step_en[2] : step_en[0];
+      pair_y_sel <= backward ? step_en[2] : step_en[0];
+      match_sel <= backward ? step_en[4] : step_en[2];
+      post_sel <= step_en[3];
+    end
+  end
 
   // carry node validity along the stages
   logic valid_side;
@@ -125,8 +150,8 @@ module pdd_pe
   logic [15:0] near_m;
   logic [15:0] near_i;
 
-  assign near_m = backward ? down_mn : up_m;
-  assign near_i = backward ? down_bi : up_i;
+  assign near_m = backward_add ? down_mn : up_m;
+  assign near_i = backward_add ? down_bi : up_i;
 
   // split transitions, ordered by use
   logic [15:0] t0;
@@ -164,17 +189,18 @@ module pdd_pe
 
   pdd_sat_add u_add_mm (.a(near_m), .b(t0), .sum(add_mm));
   pdd_sat_add u_add_ij (.a(near_i), .b(t1), .sum(add_ij));
-  pdd_sat_add u_add_dj (.a(backward ? cell_d : up_d), .b(t2), .sum(add_dj));
+  pdd_sat_add u_add_dj (.a(backward_add ? cell_d : up_d), .b(t2), .sum(add_dj));
   pdd_sat_add u_add_mx (.a(near_m), .b(t3), .sum(add_mx));
   pdd_sat_add u_add_ii (.a(near_i), .b(t4), .sum(add_ii));
-  pdd_sat_add u_add_my (.a(backward ? near_m : cell_m), .b(t5), .sum(add_my));
-  pdd_sat_add u_add_dd (.a(en_match ? joined_q : cell_d), .b(en_match ? emission : t6), .sum(add_dd));
+  pdd_sat_add u_add_my (.a(backward_add ? near_m : cell_m), .b(t5), .sum(add_my));
+  pdd_sat_add u_add_dd (.a(match_sel ? joined_q : cell_d), .b(match_sel ? emission : t6), .sum(add_dd));
 
+  // The first step of F and R always adds to the MINF row above.
   always_ff @(posedge clk) begin
     if (en_early) begin
-      add_mm_q <= add_mm;
-      add_ij_q <= add_ij;
-      add_dj_q <= add_dj;
+      add_mm_q <= sweep_start ? MINF : add_mm;
+      add_ij_q <= sweep_start ? MINF : add_ij;
+      add_dj_q <= sweep_start ? MINF : add_dj;
     end
     if (en_late) begin
       add_mx_q <= add_mx;
@@ -194,16 +220,16 @@ module pdd_pe
   logic [15:0] unit_y_a;
   logic [15:0] unit_y_b;
 
-  assign unit_x_a = en_pair ? add_mm_q : pair_x_q;
-  assign unit_x_b = !en_pair ? pair_y_q : backward ? row_bke : add_ij_q;
-  assign unit_y_a = en_pair ? add_dj_q : row_sum;
-  assign unit_y_b = !en_pair ? cell_m : backward ? add_ij_q : row_be;
+  assign unit_x_a = pair_x_sel ? add_mm_q : pair_x_q;
+  assign unit_x_b = !pair_x_sel ? pair_y_q : backward_pair ? row_bke : add_ij_q;
+  assign unit_y_a = pair_y_sel ? add_dj_q : row_sum;
+  assign unit_y_b = !pair_y_sel ? cell_m : backward_pair ? add_ij_q : row_be;
 
   pdd_logsum u_pair_x (.a(unit_x_a), .b(unit_x_b), .sum(pair_x));
   pdd_logsum u_pair_y (.a(unit_y_a), .b(unit_y_b), .sum(pair_y));
 
   always_ff @(posedge clk) begin
-    if (en_pair) begin
+    if (pair_x_sel) begin
       pair_x_q <= pair_x;
       pair_y_q <= pair_y;
     end
@@ -225,8 +251,8 @@ module pdd_pe
       cell_i <= MINF;
       cell_d <= MINF;
     end else begin
-      if (en_match)
-        cell_m <= (backward ? valid_post : valid_side) ? add_dd : MINF;
+      if (match_sel)
+        cell_m <= (backward_pair ? valid_post : valid_side) ? add_dd : MINF;
       if (en_side) begin
         cell_i <= valid_side ? side_i : MINF;
         cell_d <= valid_side ? side_d : MINF;
@@ -261,7 +287,7 @@ module pdd_pe
   logic [15:0] lin_m_q;
   logic [7:0]  prob_i_q;
 
-  assign first_post = step_en[4];
+  assign first_post = post_sel;
 
   pdd_post u_post (
     .forward  (first_post ? forward_i : forward_m),
@@ -285,11 +311,30 @@ module pdd_pe
   end
 
   // sum match posteriors over real cells only, since tile lanes of absent cells hold stale scores
+  // The carry into the high byte is added one cycle later, which is before the
+  // next posterior arrives and before the row result reads the sum.
+  logic [16:0] match_low_next;
+  logic [15:0] match_low;
+  logic [7:0]  match_high;
+  logic        match_carry;
+
+  assign match_low_next = {1'b0, match_low} + {1'b0, lin_m_q};
+  assign match_sum = {match_high, match_low};
+
   always_ff @(posedge clk) begin
-    if (sweep_start)
-      match_sum <= 24'd0;
-    else if (en_sum && valid_oa)
-      match_sum <= match_sum + {8'd0, lin_m_q};
+    if (sweep_start) begin
+      match_low <= 16'd0;
+      match_high <= 8'd0;
+      match_carry <= 1'b0;
+    end else begin
+      match_carry <= 1'b0;
+      if (en_sum && valid_oa) begin
+        match_low <= match_low_next[15:0];
+        match_carry <= match_low_next[16];
+      end
+      if (match_carry)
+        match_high <= match_high + 8'd1;
+    end
   end
 
   // compare OA candidates: M from the row below one step earlier, then I, D and the end

@@ -109,71 +109,6 @@ module pdd_special
     return sum[15:0];
   endfunction
 
-  function automatic logic [4:0] ls_table(input logic [6:0] d);
-    if (d < 7'd2)
-      return 5'd16;
-    if (d < 7'd4)
-      return 5'd15;
-    if (d < 7'd6)
-      return 5'd14;
-    if (d < 7'd8)
-      return 5'd13;
-    if (d < 7'd11)
-      return 5'd12;
-    if (d < 7'd13)
-      return 5'd11;
-    if (d < 7'd16)
-      return 5'd10;
-    if (d < 7'd19)
-      return 5'd9;
-    if (d < 7'd23)
-      return 5'd8;
-    if (d < 7'd26)
-      return 5'd7;
-    if (d < 7'd31)
-      return 5'd6;
-    if (d < 7'd36)
-      return 5'd5;
-    if (d < 7'd42)
-      return 5'd4;
-    if (d < 7'd51)
-      return 5'd3;
-    if (d < 7'd63)
-      return 5'd2;
-    if (d < 7'd89)
-      return 5'd1;
-    return 5'd0;
-  endfunction
-
-  // find the larger input and the table term, 0 when either input is MINF
-  function automatic logic [20:0] logsum_parts(input logic [15:0] a, input logic [15:0] b);
-    logic [16:0] diff;
-    logic        a_larger;
-    logic        near;
-    logic [6:0]  distance;
-    logic [15:0] larger;
-    diff = {a[15], a} - {b[15], b};
-    a_larger = !diff[16];
-    near = a_larger ? diff[16:7] == 10'd0 : (diff[16:7] == 10'h3ff && diff[6:0] != 7'd0);
-    distance = a_larger ? diff[6:0] : 7'd0 - diff[6:0];
-    larger = a_larger ? a : b;
-    if (a == MINF)
-      return {b, 5'd0};
-    if (b == MINF)
-      return {a, 5'd0};
-    return {larger, near ? ls_table(distance) : 5'd0};
-  endfunction
-
-  function automatic logic [15:0] logsum(input logic [15:0] a, input logic [15:0] b);
-    logic [20:0] parts;
-    logic [16:0] raised;
-    parts = logsum_parts(a, b);
-    raised = {parts[20], parts[20:5]} + {12'd0, parts[4:0]};
-    if (raised[16:15] == 2'b01)
-      return 16'h7fff;
-    return raised[15:0];
-  endfunction
-
   function automatic logic [15:0] lin(input logic [15:0] x);
     logic [7:0]  n;
     logic [15:0] scale;
@@ -488,9 +423,13 @@ module pdd_special
     end
   end
 
+  logic [15:0] x_logsum;
+
+  pdd_logsum u_shared_logsum (.a(x_a), .b(x_b), .sum(x_logsum));
+
   always_ff @(posedge clk) begin
     if (x_op != OP_NONE) begin
-      x_sum <= logsum(x_a, x_b);
+      x_sum <= x_logsum;
       x_done_pe <= x_pe;
     end
   end
@@ -530,9 +469,13 @@ module pdd_special
 
   // close J in its own logsum, C in the shared one, and step N
   // The header starts J at logsum(MINF, MINF) through the row path, so the J logsum has no reset mux.
+  logic [15:0] j_logsum;
+
+  pdd_logsum u_j_logsum (.a(f1_jj), .b(f1_ej), .sum(j_logsum));
+
   always_ff @(posedge clk) begin
     if (f1_valid || init_prime)
-      j_chain <= logsum(f1_jj, f1_ej);
+      j_chain <= j_logsum;
   end
 
   always_ff @(posedge clk) begin
