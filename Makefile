@@ -1,0 +1,54 @@
+# Wollongong-PDD
+
+THREADS ?= 4
+PYTHON ?= python3
+
+.PHONY: check model cases bench mutants lane top fourstate floorplan-check early clean
+
+# Everything that CI runs
+check: model bench mutants fourstate early floorplan-check
+	@echo "CHECK PASS"
+
+# Reference model self-checks
+model:
+	$(PYTHON) model/selftest.py
+
+# Regenerate the bench cases from the model
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# Lock, design description and bench at both levels
+bench:
+	signoff run signoff/pdd_lane.toml -j $(THREADS) --only lock,design,bench --out build/signoff/pdd_lane.bench
+
+# Coverage, mutants and the throughput goal at the top
+mutants:
+	signoff run signoff/pdd_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants,goals --out build/signoff/pdd_top.function
+
+# Four-state reset simulation
+fourstate:
+	$(PYTHON) tests/fourstate/run.py
+
+# Lane through global placement, top through synthesis, each held to its constraints
+lane-global:
+	$(MAKE) -C flow THREADS=$(THREADS) lane-global
+
+early: lane-global
+	$(MAKE) -C flow THREADS=$(THREADS) top-floorplan
+	signoff run signoff/pdd_lane.toml -j $(THREADS) --early build/pdd_lane/global.odb --out build/signoff/pdd_lane.early
+	signoff run signoff/pdd_top.toml -j $(THREADS) -D lane=rtl --early build/pdd_top/synth.v --out build/signoff/pdd_top.early
+
+# Floorplan and scan targets
+floorplan-check: lane-global
+	$(MAKE) -C flow THREADS=$(THREADS) top-floorplan
+	$(PYTHON) scripts/check_floorplan.py pdd_lane build/pdd_lane/global.odb
+	$(PYTHON) scripts/check_floorplan.py --floorplan pdd_top build/pdd_top/floorplan.odb
+
+# Placed levels
+lane:
+	$(MAKE) -C flow THREADS=$(THREADS) lane
+top:
+	$(MAKE) -C flow THREADS=$(THREADS) top
+
+clean:
+	rm -rf build/*

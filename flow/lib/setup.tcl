@@ -1,0 +1,96 @@
+# Flow setup
+
+set flow_dir [file normalize [file dirname [info script]]/..]
+set root_dir [file normalize $flow_dir/..]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set level $::env(LEVEL)
+set build_dir $root_dir/build/$level
+file mkdir $build_dir
+set_thread_count $::env(THREADS)
+
+source $flow_dir/$level/setup.tcl
+source $platform_dir/liberty_suppressions.tcl
+source $flow_dir/lib/checks.tcl
+suppress_message PPL 70
+
+# Read technology and cell abstracts
+proc read_abstracts {} {
+  global platform_dir vt_flavors memories extra_lefs
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach flavor $vt_flavors {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+  }
+  foreach memory $memories {
+    read_lef $platform_dir/lef/$memory.lef
+  }
+  foreach lef $extra_lefs {
+    read_lef $lef
+  }
+}
+
+# Read timing views of one corner
+# The memories have a typical view only, so the same file serves every corner.
+# The floorplan needs no lane timing view, which is built only after the lane is placed.
+proc read_timing_views {{corner SS}} {
+  global platform_dir vt_flavors memories extra_libs
+  set lib_dir $platform_dir/lib/NLDM
+  foreach flavor $vt_flavors {
+    set vt [expr {$flavor eq "R" ? "RVT" : $flavor eq "L" ? "LVT" : "SLVT"}]
+    foreach group {AO INVBUF OA SIMPLE} {
+      set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
+      read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib.gz
+    }
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  foreach memory $memories {
+    read_liberty $lib_dir/$memory.lib
+  }
+  foreach lib [dict get $extra_libs $corner] {
+    if {[file exists $lib]} {
+      read_liberty $lib
+    } else {
+      puts "Note: $lib is not built yet, so paths through that block are untimed"
+    }
+  }
+}
+
+# Set parasitics estimates and usable cells
+proc set_flow_rules {} {
+  global platform_dir dont_use_cells
+  source $platform_dir/setRC.tcl
+  # Charge clock wires at M5, since the tree is built there and not on the platform's 51 ohm/um average.
+  set_wire_rc -clock -layer M5
+  set_dont_use [get_lib_cells $dont_use_cells]
+}
+
+# Open a saved stage
+proc open_stage {name} {
+  global build_dir flow_dir level
+  read_db $build_dir/$name.odb
+  read_timing_views
+  read_checked_sdc $flow_dir/$level/func.sdc
+  set_flow_rules
+}
+
+# Save a stage
+proc save_stage {name} {
+  global build_dir
+  write_db $build_dir/$name.odb
+  puts "Saved $build_dir/$name.odb"
+}
+
+# Collect figures into a small JSON file
+proc write_figures {name figures} {
+  global build_dir
+  set file [open $build_dir/$name.json w]
+  set items {}
+  dict for {key value} $figures {
+    if {[string is double -strict $value]} {
+      lappend items "  \"$key\": $value"
+    } else {
+      lappend items "  \"$key\": \"$value\""
+    }
+  }
+  puts $file "\{\n[join $items ",\n"]\n\}"
+  close $file
+}

@@ -1,0 +1,42 @@
+include = "signoff/pdd_lane.limits.toml"
+design = "designs/pdd_lane.json"
+
+[files]
+synth = "build/pdd_lane/synth.v"
+odb = "build/pdd_lane/final.odb"
+gds = "build/pdd_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/pdd_lane/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/pdd_lane/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# Lane ports: 40% of the period from pin to register or register to pin
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.640]
+output_ns = [0.0, 0.640]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "chains are stitched by location after global placement, and synthesis leaves each scan input on its own flop's output"

@@ -1,0 +1,3 @@
+# The lane stands as its RTL ports, before its views are built
+[[macro]]
+name = "pdd_lane"
