@@ -18,6 +18,11 @@ sdc = ["flow/pdd_lane/shift.sdc"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# The lane is tested where it stands, in the top's bench, which also needs the top's memories
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
 # Lane ports: 40% of the period from pin to register or register to pin
 [[timing.port]]
 name = "*"
