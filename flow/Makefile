@@ -17,7 +17,9 @@ LANE_RTL ?= $(call design_files,pdd_lane)
 TOP_RTL ?= $(call design_files,pdd_top)
 COMMON := lib/setup.tcl lib/objects.tcl lib/checks.tcl
 
-export FLOW_HOME THREADS
+CHECKS_STRICT ?= 1
+
+export FLOW_HOME THREADS CHECKS_STRICT
 
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 

@@ -4,12 +4,13 @@ Trial: synthesis and the choice of LANE_PES
 The first synthesis of each level at P = 8, with the flow's script (``flow/lib/synth.tcl``: clock gates, scan flops, RVT and LVT at SS), before placement.
 
 =========================  ================  ==================  ==============
-Level                      Cells (first)     Cells (commit e25b) Specification
+Level                      Cells (first run) Cells (c50bfe1)     Specification
 =========================  ================  ==================  ==============
 pdd_lane                   76,684            83,309              about 25,000
 pdd_top, own logic         about 14,868      about 14,960        about 14,000
 =========================  ================  ==================  ==============
 
+The first run read the lane RTL as it stood just before commit ``0594ca8``, the second commit ``c50bfe1``.
 The top's counts include its ten macro instances (four lanes, six memories), which are taken out here.
 The lane grew by 4,600 cells when its selects were registered ahead for timing (run record ``trial-placement``).
 

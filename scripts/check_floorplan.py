@@ -245,12 +245,15 @@ class Check:
             net = start.getNet() if start else None
             length = 0
             last = None
+            reached = False
             while net is not None:
-                following = [iterm for iterm in net.getITerms()
-                             if iterm.getMTerm().getName() == "SI" and iterm.getInst().getMaster().getName().startswith("SDFH")]
-                if len(following) != 1:
+                inputs, outputs = self.scan_loads(net)
+                if f"scan_out[{port}]" in outputs and not inputs:
+                    reached = True
                     break
-                inst = following[0].getInst()
+                if len(inputs) != 1:
+                    break
+                inst = inputs[0].getInst()
                 if inst.getName() in seen:
                     problems.append(f"chain {port} loops at {inst.getName()}")
                     break
@@ -258,8 +261,7 @@ class Check:
                 length += 1
                 last = inst
                 net = inst.findITerm("QN").getNet()
-            end = self.block.findBTerm(f"scan_out[{port}]")
-            if net is None or end is None or end.getNet() is None or end.getNet().getName() != net.getName():
+            if not reached:
                 problems.append(f"chain {port} does not reach scan_out[{port}]")
             if last is not None and last.getName() in first_stages:
                 problems.append(f"chain {port} ends on the synchronizer stage {last.getName()}")
@@ -269,6 +271,25 @@ class Check:
                     and min(lengths, default=0) > 0,
                     f"{len(lengths)} chains of {lengths} flops, {unchained} scan flops outside them, "
                     f"{len(plain)} flops without scan" + (f"; {problems[:4]}" if problems else ""))
+
+    def scan_loads(self, net, depth=30):
+        """Scan inputs and output ports that a net reaches directly or through repeaters"""
+        inputs = []
+        outputs = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            if master.startswith("SDFH") and iterm.getMTerm().getName() == "SI":
+                inputs.append(iterm)
+            elif depth and re.match(r"(BUF|INV|HB)", master):
+                for output in inst.getITerms():
+                    if output.isOutputSignal() and output.getNet():
+                        more_inputs, more_outputs = self.scan_loads(output.getNet(), depth - 1)
+                        inputs += more_inputs
+                        outputs += more_outputs
+        return inputs, outputs
 
     def fed_flops(self, iterm, depth=2):
         inst = iterm.getInst()

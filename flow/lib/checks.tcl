@@ -24,13 +24,35 @@ proc read_checked_sdc {file} {
 }
 
 # Stop on an unconstrained endpoint, an unclocked register or a loop
+# An endpoint that only a set_max_delay reaches counts as constrained, as sign-off counts it.
+# CHECKS_STRICT=0 reports the rest and goes on, for trial runs.
 proc check_constraints {} {
   with_output_to_variable report {
     check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
   }
-  if {[string trim $report] ne ""} {
-    puts $report
-    error "timing setup is not clean"
+  set open {}
+  foreach line [split $report \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning*" $name] || [llength [get_pins -quiet $name]] == 0} {
+      if {$name ne "" && ![string match "*endpoints*" $name]} {
+        lappend open $name
+      }
+      continue
+    }
+    with_output_to_variable path {
+      report_checks -to [get_pins $name] -format end
+    }
+    if {![regexp {MET|VIOLATED} $path]} {
+      lappend open $name
+    }
+  }
+  if {[llength $open]} {
+    puts "Unconstrained or unclocked: [join [lrange $open 0 19] {, }][expr {[llength $open] > 20 ? " and [expr {[llength $open] - 20}] more" : ""}]"
+    if {![info exists ::env(CHECKS_STRICT)] || $::env(CHECKS_STRICT)} {
+      error "timing setup is not clean"
+    }
+    puts "Note: going on, since CHECKS_STRICT is 0"
+    return
   }
   puts "Constraints: every endpoint is constrained"
 }

@@ -27,9 +27,6 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 source $flow_dir/$level/pdn.tcl
 source $flow_dir/$level/pins.tcl
 
-# Trim synthesis buffers and size the worst paths before placement
-repair_timing -setup -sequence "unbuffer,sizeup,swap,vt_swap" -skip_last_gasp
-
 # Check, report and save
 check_macros
 report_design_area
