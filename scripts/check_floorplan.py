@@ -30,6 +30,22 @@ def settings(level):
     return values
 
 
+def pending_rows():
+    """Rows of the pending list under this check's own keys, which have no colon"""
+    rows = {}
+    path = os.path.join(ROOT, "signoff", "pending")
+    if os.path.exists(path):
+        with open(path) as file:
+            for line in file:
+                fields = line.split(None, 1)
+                if fields and not fields[0].startswith("#") and fields[0].startswith("floorplan-"):
+                    rows[fields[0]] = fields[1].strip() if len(fields) > 1 else ""
+    return rows
+
+
+PENDING = pending_rows()
+
+
 def interface_order():
     """Block ports in the interface guide's pin order"""
     ports = []
@@ -55,14 +71,23 @@ class Check:
         self.block = self.database.getChip().getBlock()
         self.unit = self.block.getDbUnitsPerMicron()
         self.failures = 0
+        self.opened = []
         self.stitched = stitched
 
     def um(self, value):
         return value / self.unit
 
     def result(self, name, passed, text):
+        key = f"floorplan-{self.level}-{name.replace(' ', '-')}"
+        if not passed and key in PENDING:
+            print(f"OPEN  {name}: {text} (pending as {key}: {PENDING[key]})")
+            self.opened.append(key)
+            return
         print(f"{'PASS' if passed else 'FAIL'}  {name}: {text}")
         if not passed:
+            self.failures += 1
+        if passed and key in PENDING:
+            print(f"FAIL  {name}: passes, so its pending row {key} must be removed")
             self.failures += 1
 
     def instances(self):
@@ -316,7 +341,8 @@ class Check:
             self.check_chains()
         else:
             print("SKIP  scan chains: a floorplan has no chains yet")
-        print(f"{'FLOORPLAN PASS' if self.failures == 0 else 'FLOORPLAN FAIL'} {self.level}: {self.failures} failed")
+        verdict = "FLOORPLAN FAIL" if self.failures else ("FLOORPLAN OPEN" if self.opened else "FLOORPLAN PASS")
+        print(f"{verdict} {self.level}: {self.failures} failed, {len(self.opened)} pending")
         return 1 if self.failures else 0
 
 

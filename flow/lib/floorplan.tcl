@@ -18,6 +18,14 @@ source $flow_dir/$level/floorplan.tcl
 repair_tie_fanout -separation 2 [get_lib_pins */TIELOx1_ASAP7_75t_R/L]
 repair_tie_fanout -separation 2 [get_lib_pins */TIEHIx1_ASAP7_75t_R/H]
 
+# Leave the new tie cells to global placement
+# Their loads are not placed yet, so repair_tie_fanout puts them at the core's corner, inside a lane at the top.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match "TIE*" [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus NONE
+  }
+}
+
 # Taps
 # Rows stop 1 um short of every macro, which is the memories' keep-out.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
