@@ -6,7 +6,7 @@ The top level streams the profile to the four lanes in lockstep, defines domains
 
 ![Placed lane](runs/pdd_lane_placed.png)
 
-The placed lane (commit `c50bfe1`): 13 memories in facing pairs on the west, the PE array and controllers along the port edge on the east.
+The placed lane (commit `c50bfe1`): 13 memories in facing pairs on the west, the PE array and controllers along the port edge on the east. The block top is in `runs/pdd_top_placed.png`.
 
 The specification is `doc/plan.rst`, the ports, packets and registers are in `doc/interface.rst`, and the design review is `doc/design_review.rst`.
 Run records are in `runs/`.
@@ -25,14 +25,14 @@ Nothing is signed off, no level is routed, and the RTL is not frozen.
 | lane cells | about 25,000 | 83,309 synthesized, 103,917 placed | `c50bfe1`, `trial-synthesis`, `trial-placement` | missed |
 | top's own cells | about 14,000 | about 14,960 synthesized | `c50bfe1`, `trial-synthesis` | near |
 | placed WNS at SS, lane | at least -0.053 ns | -0.005 ns (TNS -0.10 ns) | `c50bfe1`, `trial-placement` | met |
-| placed WNS at SS, top | at least -0.053 ns | not placed | | open |
+| placed WNS at SS, top | at least -0.053 ns | +0.004 ns (TNS 0) | `c50bfe1`, `trial-placement` | met (lane by its placed abstract) |
 | lane utilization | 52% | 52.5% of 58,411 um2 | `c50bfe1`, `trial-placement` | met |
-| top utilization (column) | 54% | 44.9% of 22,023 um2 at floorplan | `7669ff0`, floorplan check | missed, pending |
+| top utilization (column) | 54% | 47.9% of 22,023 um2 placed | `c50bfe1`, `trial-placement` | missed, pending |
 | channel between stacked lanes | at most 12 um (plan 2 um) | 2.03 um | `7669ff0`, floorplan check | met |
 | SLVT cells, lane | at most 25% | 0.39% | `c50bfe1`, `trial-placement` | met |
 | four-state reset simulation | no unknown control output | pass | `0e2977d`, `tests/fourstate` | met |
 
-Open items: the lane is about 3.3 times the planned cell count (`runs/trial-synthesis.rst`), the top has not been placed, the top column's utilization is below target, and routing, clock trees, scan shift simulation, power and the whole sign-off are not started.
+Open items: the lane is about 3.3 times the planned cell count (`runs/trial-synthesis.rst`), the top column's utilization is below target, and routing, clock trees, scan shift simulation, power and the whole sign-off are not started.
 The deviation of the strip-synchronous multihit rule from exact multihit stays open (`runs/dr1-multihit.rst`).
 
 ## Tools
