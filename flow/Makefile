@@ -24,7 +24,7 @@ export FLOW_HOME THREADS CHECKS_STRICT
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: all lane lane-synth lane-floorplan lane-global lane-place lane-abstract \
-        top top-synth top-floorplan top-global top-place check images clean
+        top top-synth top-floorplan top-global top-place check images pictures clean
 
 all: lane top
 
@@ -89,6 +89,11 @@ images: $(BUILD)/pdd_lane/placed.png $(BUILD)/pdd_top/placed.png
 $(BUILD)/%/placed.png: $(BUILD)/%/placed.odb lib/shapes.tcl lib/draw.py
 	LEVEL=$* STAGE=placed $(OPENROAD_RUN) -log $(@D)/shapes.log lib/shapes.tcl > /dev/null
 	$(PYTHON_EXE) lib/draw.py $(@D)/placed_shapes.txt $@
+
+# Small pictures for the run records
+pictures: $(BUILD)/pdd_lane/placed.png $(BUILD)/pdd_top/placed.png
+	$(PYTHON_EXE) lib/draw.py $(BUILD)/pdd_lane/placed_shapes.txt $(ROOT)/runs/pdd_lane_placed.png 480 400
+	$(PYTHON_EXE) lib/draw.py $(BUILD)/pdd_top/placed_shapes.txt $(ROOT)/runs/pdd_top_placed.png 480 400
 
 # Floorplan and scan targets
 check: $(BUILD)/pdd_lane/placed.odb $(BUILD)/pdd_top/placed.odb

@@ -12,7 +12,7 @@ COLOURS = {
 }
 
 
-def main(shapes_path, image_path):
+def main(shapes_path, image_path, width=1200, height=1000):
     print(f"drawing {shapes_path}")
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -49,9 +49,10 @@ def main(shapes_path, image_path):
         node.width = 1
         view.insert_layer(view.end_layers(), node)
     view.zoom_fit()
-    view.save_image(image_path, 1200, 1000)
+    view.save_image(image_path, width, height)
     print(f"wrote {image_path}")
 
 
 if __name__ == "__main__":
-    main(sys.argv[1], sys.argv[2])
+    size = [int(value) for value in sys.argv[3:5]]
+    main(sys.argv[1], sys.argv[2], *size)
