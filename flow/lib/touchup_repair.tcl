@@ -5,7 +5,8 @@
 # (${touchup_from}_after.spef), touchup_from and touchup_to, and the procedures save_stage, write_figures, placement_of, record_placement and
 # legalize_changed_cells. Routing layers and adjustments are set. The level's route.tcl may add touchup_slew_margin,
 # touchup_clock_slew_ps and touchup_clock_buffer, which turn on the transition and clock steps (with
-# cts_sink_cluster_diameter from its clock.tcl).
+# cts_sink_cluster_diameter from its clock.tcl), and touchup_split_slew_ps with touchup_split_buffer, which turn on
+# the split step (with touchup_split_clock_slew_ps and touchup_clock_buffer).
 
 # Global routes of every net, which the router keeps while it follows the changes
 # Without them in memory, the incremental route ends with guides that leave kept nets' pins unvisited in detailed
@@ -235,8 +236,67 @@ if {[info exists touchup_clock_slew_ps]} {
   gated_step clock {split_slow_clock_sinks $touchup_clock_slew_ps $cts_sink_cluster_diameter $touchup_clock_buffer}
 }
 
+# Split the nets that sizing could not bring inside the transition limit
+# A driver at its family's largest size, a delay cell (whose output stage is weak by design) and the long leaf net
+# in front of a new clock buffer stay over the limit after the sizing step. Their slow pins move to a buffer halfway
+# between the driver and the pins' centre, which halves the wire on each side. Register clock pins are left to the
+# clock step. On a clock net the buffer is the clock buffer, and only pins over the clock aim move: a buffer inside
+# the tree delays its whole branch, so it goes only where a pin would otherwise break the limit.
+proc split_slow_nets {aim_ps clock_aim_ps data_buffer clock_buffer} {
+  set register_clocks [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    dict set register_clocks [get_full_name $pin] 1
+  }
+  set nets [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} continue
+    if {[dict exists $register_clocks [get_full_name $pin]]} continue
+    if {[get_property $pin slew_max] <= $aim_ps} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK" && [get_property $pin slew_max] <= $clock_aim_ps} continue
+    dict lappend nets [get_full_name $net] $pin
+  }
+  set count 0
+  dict for {name pins} $nets {
+    set net [get_nets $name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      puts "Touch-up: net $name has no single driving pin, not split"
+      continue
+    }
+    lassign [pin_location $driver] driver_x driver_y
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [pin_location $pin] pin_x pin_y
+      set x [expr {$x + $pin_x / [llength $pins]}]
+      set y [expr {$y + $pin_y / [llength $pins]}]
+    }
+    set x [expr {($x + $driver_x) / 2}]
+    set y [expr {($y + $driver_y) / 2}]
+    set cell [expr {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK" ? $clock_buffer : $data_buffer}]
+    set worst [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+    insert_buffer -buffer_cell $cell -net $net -load_pins $pins -location [list $x $y] \
+      -buffer_name slewbuf_split_$count -net_name slewnet_split_$count
+    # With one load pin the command ignores -net and its names, so the new buffer is found as the pins' driver.
+    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] \
+      -filter "direction==output"]]
+    set after [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+    set input [tcl::mathfunc::max {*}[lmap pin [get_pins -of_objects $buffer] {get_property $pin slew_max}]]
+    puts [format "Touch-up: %d pins of %s at up to %.1f ps moved to %s (%s) at (%.1f, %.1f) um, now up to %.1f ps, buffer pins up to %.1f ps" \
+      [llength $pins] $name $worst [get_full_name $buffer] $cell $x $y $after $input]
+    incr count
+  }
+  puts "Touch-up: $count slow nets split"
+}
+if {[info exists touchup_split_slew_ps]} {
+  gated_step split {split_slow_nets $touchup_split_slew_ps $touchup_split_clock_slew_ps $touchup_split_buffer \
+    $touchup_clock_buffer}
+}
+
 # Repair hold again where the steps above took it under the margin
-if {[info exists touchup_slew_margin] || [info exists touchup_clock_slew_ps]} {
+if {[info exists touchup_slew_margin] || [info exists touchup_clock_slew_ps] || [info exists touchup_split_slew_ps]} {
   set hold_ps [expr {[sta::worst_slack_cmd min] * 1e12}]
   puts [format "Touch-up: hold WNS %.1f ps after the transition and clock steps" $hold_ps]
   if {$hold_ps < $touchup_hold_margin_ps} {

@@ -41,3 +41,9 @@ set touchup_ports_on_extracted_clock 1
 set touchup_slew_margin 10
 set touchup_clock_slew_ps 64
 set touchup_clock_buffer BUFx4_ASAP7_75t_R
+# Data pins still over 108 ps at SS after sizing (a driver at its largest size, a delay cell, the leaf wire in front
+# of a clock buffer: 12 pins over 120 ps in the fifth pass) move to a buffer halfway along their net; pins on a clock
+# net only from 120 ps, the limit itself.
+set touchup_split_slew_ps 108
+set touchup_split_clock_slew_ps 120
+set touchup_split_buffer BUFx4_ASAP7_75t_R
