@@ -17,6 +17,36 @@ proc stop {name message} {
   exit 1
 }
 
+# Write a copy of a register library whose clock gates pass the clock whatever their enables
+# The kit's clock gates pass the clock only when ENA or SE is 1, and OpenSTA then passes no edge at all once SE is
+# held at 1, as in shift mode, which leaves every gated register untimed. Sign-off drops that condition from the
+# clock arcs, so the copy does the same: a condition line right after a combinational timing type goes.
+proc gate_library {source target} {
+  set file [open $source]
+  set lines [split [read $file] \n]
+  close $file
+  set kept {}
+  set dropped 0
+  set previous ""
+  foreach line $lines {
+    if {[string trim $line] eq {when : "(ENA) + (!ENA * SE)";} && [regexp {timing_type : combinational_(rise|fall);} $previous]} {
+      incr dropped
+      continue
+    }
+    lappend kept $line
+    if {[string trim $line] ne ""} {
+      set previous $line
+    }
+  }
+  if {$dropped == 0} {
+    error "found no clock gate arc with an enable condition in $source"
+  }
+  set file [open $target w]
+  puts -nonewline $file [join $kept \n]
+  close $file
+  return $dropped
+}
+
 # Read the cell libraries of one corner
 # The memories have a typical view only, which the SDC derates by 10%.
 phase liberty
@@ -26,7 +56,10 @@ if {[catch {
       set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
       read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib.gz
     }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    set gated ${report}_SEQ_$vt.lib
+    set dropped [gate_library $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib $gated]
+    puts "clock gate arcs without an enable condition in $gated: $dropped"
+    read_liberty $gated
   }
   foreach memory {fakeram_256x128 fakeram_256x64} {
     read_liberty $lib_dir/$memory.lib
