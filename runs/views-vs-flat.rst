@@ -119,3 +119,34 @@ The top's flow (placement, clock tree and repair) was not run with the new views
 The TT view was written with the fixed flow but not timed.
 Input transitions at the lane pins other than the one on ``scan_in[6]`` were not traced, and the views' check arcs stay scalar, so a slow edge at a lane pin can still leave a view optimistic by up to about 20 ps.
 The 55,582 unconstrained endpoints that the flat check reports in mode shift were there before this change and were not looked at.
+
+Shift mode and the clock gates
+------------------------------
+
+On the fifth pass (top at ``f7e0e6e``) the flat check still failed shift mode at FF, hold -5.0 ps on two paths from ``m_axis_tready`` into ``m_axis_tlast``, where sign-off read +15.0 ps on the same path.
+The flat session chose ``g_drive[0].u_drive.total[10]`` as the port budgets' reference and sign-off chose ``u_profile.read_q``.
+
+Cause.
+The kit's clock gates pass the clock on the condition ``(ENA) + (!ENA * SE)``, and OpenSTA passes no edge through such an arc once ``scan_en`` is held at 1, as in shift mode.
+Every register behind a clock gate was therefore untimed in the flat and reference sessions (55,582 unconstrained endpoints), and the mean clock arrival that picks the reference register was taken over the free registers alone.
+Sign-off drops the condition from the gates' clock arcs (10 arcs in each SEQ library) and times them.
+This was also a fault of the flat check.
+
+Fix.
+``scripts/flat_timing.tcl`` writes a run-time copy of each SEQ library without that condition on the gates' clock arcs and reads the copy, and it stops when a library holds no such arc.
+The same run on the fifth pass's top, shift mode at FF::
+
+   [shift FF] port budgets from u_profile.read_q$_SDFF_PN0_/CLK
+   PASS  shift FF: setup WNS 1628.9 ps TNS 0.0 ps (0 endpoints failing), hold WNS 6.2 ps TNS 0.0 ps (0 endpoints failing); 0 unclocked register pins, 0 unconstrained endpoints
+
+===============================  =====================  =====================
+Shift mode at FF, fifth pass     flat, before the fix   flat, after the fix
+===============================  =====================  =====================
+Reference register               ``g_drive[0]...``      ``u_profile.read_q``
+Unconstrained endpoints          55,582                 0
+Hold WNS                         -5.0 ps (2 paths)      +6.2 ps
+Setup WNS                        1605.8 ps              1628.9 ps
+===============================  =====================  =====================
+
+The worst hold path is now ``cfg_regs[75]`` into ``g_drive[0].u_drive.cfg_scores[75]`` inside the top.
+The other three sessions were not run again with the fix on the fifth pass. The clean build at ``df1ec4f`` runs all four.
