@@ -211,3 +211,61 @@ check: $(BUILD)/pdd_lane/placed.odb $(BUILD)/pdd_top/placed.odb
 
 clean:
 	rm -rf $(BUILD)/pdd_lane $(BUILD)/pdd_top
+
+# Stepping B
+# A timing-only ECO on each level's frozen stepping A layout, with the B constraints. The lane's B timing views come
+# from its B layout; its physical abstract stays A's, since pins, outline and grid are frozen.
+.PHONY: lane-b top-b
+lane-b: $(foreach file,final.gds final.v final.spef,$(BUILD)/pdd_lane_b/$(file)) \
+  $(foreach corner,SS TT FF,$(BUILD)/pdd_lane_b/pdd_lane_$(corner).lib) $(BUILD)/pdd_lane_b/pdd_lane.lef
+top-b: $(foreach file,final.gds final.v final.spef,$(BUILD)/pdd_top_b/$(file))
+
+LEVELS_B := $(BUILD)/pdd_lane_b $(BUILD)/pdd_top_b
+
+# Repair, route and fill on the A layout
+$(addsuffix /eco.odb,$(LEVELS_B)): $(BUILD)/%_b/eco.odb: $(BUILD)/%/final.odb lib/eco_b.tcl lib/objects.tcl \
+  %/eco_b.tcl %/func_b.sdc %/func.sdc %/route.tcl
+	@mkdir -p $(@D)
+	@echo "== stepping B ECO of $*"
+	LEVEL=$* $(OPENROAD_RUN) -log $(@D)/eco.log lib/eco_b.tcl > $@.out 2>&1 || { grep -E -A3 "^Error|ERROR" $@.out | tail -8; false; }
+	@cat $(@D)/eco.json
+
+# Netlist, DEF and parasitics
+$(addsuffix /final.odb,$(LEVELS_B)): $(BUILD)/%_b/final.odb: $(BUILD)/%_b/eco.odb lib/final_b.tcl %/func_b.sdc
+	@echo "== stepping B views of $*"
+	LEVEL=$* $(OPENROAD_RUN) -log $(@D)/final.log lib/final_b.tcl > $@.out 2>&1 || { grep -E -A3 "^Error|ERROR" $@.out | tail -8; false; }
+	@cat $(@D)/final.json
+$(addsuffix /final.v,$(LEVELS_B)): $(BUILD)/%_b/final.v: $(BUILD)/%_b/final.odb
+$(addsuffix /final.spef,$(LEVELS_B)): $(BUILD)/%_b/final.spef: $(BUILD)/%_b/final.odb
+$(addsuffix /final.def,$(LEVELS_B)): $(BUILD)/%_b/final.def: $(BUILD)/%_b/final.odb
+
+# The top reads the lane's B timing views beside A's physical abstract
+$(BUILD)/pdd_lane_b/pdd_lane.lef: $(BUILD)/pdd_lane/pdd_lane.lef
+	cp $< $@
+$(BUILD)/pdd_top_b/%: export LANE_BUILD = $(BUILD)/pdd_lane_b
+$(BUILD)/pdd_top_b/eco.odb: $(foreach corner,SS FF,$(BUILD)/pdd_lane_b/pdd_lane_$(corner).lib) $(BUILD)/pdd_lane_b/pdd_lane.lef
+
+# Lane B timing views, one session a corner
+# abstract.tcl takes its folder from BUILD and LEVEL, so a link named after the level leads it to the B folder. It
+# reads A's constraints, whose hold uncertainty and transition limit no view carries.
+$(BUILD)/pdd_lane_b/pdd_lane_%.lib: $(BUILD)/pdd_lane_b/final.odb lib/abstract.tcl pdd_lane/func.sdc
+	@mkdir -p $(@D)/level
+	ln -sfn .. $(@D)/level/pdd_lane
+	BUILD=$(@D)/level LEVEL=pdd_lane STAGE=final CORNER=$* $(OPENROAD_RUN) -log $(@D)/abstract_$*.log lib/abstract.tcl > $@.out 2>&1 || { grep -E -A3 "^Error|ERROR" $@.out | tail -8; false; }
+
+# GDS, merged with the cells' layouts and the lane's B layout
+$(BUILD)/pdd_lane_b/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(CELL_LEFS) --reference-dir $(@D)
+$(BUILD)/pdd_top_b/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt $(BUILD)/pdd_lane_b/pdd_lane.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(CELL_LEFS) $(BUILD)/pdd_lane_b/pdd_lane.lef --reference-dir $(@D)
+
+$(BUILD)/pdd_lane_b/final.gds: GDS_INPUTS = $(CELL_GDS)
+$(BUILD)/pdd_top_b/final.gds: GDS_INPUTS = $(CELL_GDS) $(BUILD)/pdd_lane_b/final.gds
+$(BUILD)/pdd_top_b/final.gds: $(BUILD)/pdd_lane_b/final.gds
+$(addsuffix /final.gds,$(LEVELS_B)): $(BUILD)/%_b/final.gds: $(BUILD)/%_b/final.odb $(BUILD)/%_b/klayout.lyt
+	@echo "== GDS of $* stepping B"
+	$(KLAYOUT) -zz -rd design_name=$* -rd in_def=$(@D)/final.def -rd in_files="$(GDS_INPUTS)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; rm -f $@; false)

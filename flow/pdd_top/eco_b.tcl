@@ -1,0 +1,19 @@
+# Block top settings of the stepping B ECO
+
+# Hold margin beyond the 10 ps uncertainty (ps), as in stepping A's touch-up
+set eco_b_hold_margin_ps 5
+
+# Delay cells at the capture pins, shortest first
+# The kit's HB cells are barred everywhere else in the flow and are freed for this step alone.
+set eco_b_delay_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set eco_b_delay_chain 3
+
+# A change is kept only if setup stays above this much, or above what it was where it was less (ps)
+set eco_b_setup_guard_ps 3
+
+# Transition repair aims this far inside the 80 ps limit (percent), for the new wires that the route adds
+set eco_b_slew_margin 10
+set eco_b_split_buffer BUFx4_ASAP7_75t_R
+
+# Moved cells, in percent of stepping A's placed standard cells
+set eco_b_moved_limit 3.0
