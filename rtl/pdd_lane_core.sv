@@ -309,6 +309,13 @@ module pdd_lane_core
   // check the sweep gap in simulation
 `ifndef SYNTHESIS
   int idle_cycles;
+  bit reset_seen = 1'b0;
+
+  // Arm the check once a reset has reached the lane, since registers start at random values before it
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -320,7 +327,7 @@ module pdd_lane_core
   end
 
   always @(posedge clk) begin
-    if (rst_n && sweep_start && idle_cycles < 9)
+    if (reset_seen && rst_n && sweep_start && idle_cycles < 9)
       $error("sweep started %0d cycles after the previous one", idle_cycles + 1);
   end
 `endif
