@@ -93,5 +93,25 @@ targets-lane: layout-lane
 targets-top: layout
 	$(PYTHON) scripts/check_targets.py pdd_top
 
+# Stepping B, the timing ECO on stepping A's routed levels, and its sign-off
+.PHONY: layout-b signoff-b signoff-lane-b signoff-top-b handoff
+
+layout-b: layout
+	$(MAKE) -C flow THREADS=$(THREADS) lane-b top-b
+
+signoff-b: signoff-lane-b signoff-top-b
+
+signoff-lane-b: layout-b
+	signoff run signoff/pdd_lane_b.toml -j $(THREADS) --out build/signoff/pdd_lane_b
+
+# The top's levels check reads the lane's own run of stepping B
+signoff-top-b: layout-b signoff-lane-b
+	signoff run signoff/pdd_top_b.toml -j $(THREADS) --out build/signoff/pdd_top_b
+
+# Hand-off views of both levels and both steppings, in build/handoff
+# The SPEF files are those of the sign-off runs, so run 'make signoff' and 'make signoff-b' first.
+handoff: layout layout-b
+	$(PYTHON) scripts/handoff.py --threads $(THREADS)
+
 clean:
 	rm -rf build/*
