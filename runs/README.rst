@@ -197,3 +197,33 @@ The table lists every run by stage reached.
      - 0
      - 0 (deck passes)
      - 267,444
+   * - lane, clean build (``signoff-clean-build``)
+     - ``df1ec4f``
+     - pdd_lane
+     - clean checkout to GDS, full sign-off (SIGNOFF PASS), scan, targets
+     - +0.0003
+     - 0
+     - +0.0081 (FF)
+     - 0
+     - 0
+     - 61,132
+   * - top, clean build (``signoff-clean-build``)
+     - ``df1ec4f``
+     - pdd_top
+     - clean checkout to GDS on the resized column, full sign-off (FAIL: stale pending row, gate-level simulation from one seed), flat timing, scan, targets pass
+     - passes
+     - 0
+     - passes
+     - 0
+     - 0 (546 windows)
+     - 267,161
+   * - top, sign-off again on the clean build (``signoff-clean-build``)
+     - ``b2db853`` (layout of ``df1ec4f``)
+     - pdd_top
+     - full sign-off with ``--record``: every finished check passed, drc and record unfinished
+     - passes
+     - 0
+     - passes
+     - 0
+     - unfinished
+     - 267,161

@@ -1,0 +1,48 @@
+Stepping B ECO, first trial on the lane
+=======================================
+
+Stepping B adds 4 ps of hold uncertainty (10 ps at SS and FF) and lowers the data transition limit from 120 to 80 ps, as a timing-only ECO on stepping A's routed levels.
+``make -C flow lane-b`` runs ``flow/lib/eco_b.tcl`` on the lane's A database (``final.odb``) and then ``flow/lib/final_b.tcl``, the GDS and the lane's B views; ``top-b`` does the same at the top with the lane's B views.
+This record covers the first trials of the lane's ECO at 2 threads on a scratch copy of the fourth pass's lane with its touch-up (the layout that the clean build repeats).
+None reached a routed B database.
+
+The ECO
+-------
+
+It reads A's extracted parasitics at SS and FF, then B's constraints (``func_b.sdc`` sources ``func.sdc`` and sets the hold uncertainty and the transition limit), and takes these steps, each taken back if it costs setup:
+
+- size up the drivers of data nets over 80 ps, in up to three passes, and give sizes back on any path that lost setup;
+- split the nets still over the limit with a buffer halfway along;
+- put delay cells at each short endpoint's capture pin (BUFx2, then HB1xp67 to HB4xp67, up to three in a chain), each grown until the lane's 8 ps margin is met;
+- run ``repair_timing -hold`` only on what is left, and sizing-only setup recovery only if WNS is negative.
+
+It legalizes only new and resized cells, counts moved cells against the 3% limit, and routes the changed nets incrementally.
+
+Figures before routing
+----------------------
+
+From the last trial's log, on A's extracted wires with placement estimates for the new nets:
+
+=========================================  ========================  ========================
+Lane                                       A with B's constraints    after the repair steps
+=========================================  ========================  ========================
+Setup WNS / TNS at SS                      +0.34 ps / 0              +0.33 ps / 0
+Hold WNS SS / FF (10 ps uncertainty)       +9.59 / +3.75 ps          +14.09 / +8.02 ps
+Data nets over 80 ps at SS (worst)         1,392 (119.0 ps)          11 (111.6 ps)
+Clock-tree pins over 80 ps (worst)         27 (116.5 ps)             27 (116.5 ps)
+SLVT share                                 4.44%                     4.42%
+Hold-buffer area                           3.66%                     3.86%
+=========================================  ========================  ========================
+
+480 cells were added (98 split buffers and 382 delay cells), 1,296 resized (634 of them SDFHx1 to SDFHx2) and 387 moved, 0.35% of the 112,003 placed cells.
+A first version that ran ``repair_design`` added 5,257 buffers and cost 64 ps of setup, and was dropped.
+
+What failed or is open
+----------------------
+
+- Detailed routing stopped twice after its second pass with DRT-1231 (a pin without an access point) on ``u_post.row_record[7][3]$_DFF_P_/SI``, a net that the ECO had not touched. The step that takes such nets' wires off and routes again reads the router's message; its first version missed it, and the corrected one has not run.
+- The 27 clock-tree pins are clock buffer inputs and one clock gate output at 94 to 117 ps at SS. OpenSTA judges them against the 80 ps design limit, not the 60 ps clock limit, and the frozen tree cannot be changed to meet it.
+- 11 data nets stay over 80 ps: the driver is at its largest size, or a split would cost setup.
+- Not run: shift mode, TT, the routed figures, ``final_b.tcl``, the GDS, the B views, ``top-b`` and the B sign-off (``signoff/pdd_lane_b.toml``, ``signoff/pdd_top_b.toml``).
+- The 80 ps limit cannot stand as ``max_slew_ns`` in the B configurations, since the locked limits that they include set 120 ps and signoff refuses a second value. B's constraints carry the 80 ps.
+- Pin access took 12 minutes 51 seconds and each routing pass 17 to 19 minutes at 2 threads.
