@@ -20,7 +20,7 @@ The planned size is 76,000 cells a lane at P = 8, three times the specification'
 The lane's core is sized from 52% of its final cell and memory areas, and the top's column from 54% of its own.
 
 The clean build (`make -k -j2 signoff` on a clean clone of `df1ec4f`, `runs/signoff-clean-build.rst`) gave SIGNOFF PASS for the lane with its scan, target and four-state checks, and for the top flat timing in both modes at SS and FF, scan shift through all 20 chains and every target.
-Its top sign-off failed on two items that the run itself traced: the pending transition row, which no pin failed any more once the touch-up split the nets that sizing cannot reach, and the gate-level simulation from one random seed, where a lane assertion fired inside the reset on random start values.
+Its top sign-off failed on three items: the pending transition row, which no pin failed any more once the touch-up split the nets that sizing cannot reach, the gate-level simulation from one random seed, where a lane assertion fired inside the reset on random start values, and `record`, since `runs/signoff.csv` held the third pass's top.
 The row was removed and the assertion waits for a reset (`de5ff91`, `b2db853`); the top's sign-off was then run again on the same build at `b2db853` with `--record`:
 every check that had finished when this was written passed (gatesim 24 of 24, mutants, lvs, ir, slack, clocks, electrical and the rest); its drc and record had not finished, so the top is not signed off at one commit yet, and `runs/signoff.csv` still holds the third pass's top.
 
