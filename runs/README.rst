@@ -220,10 +220,10 @@ The table lists every run by stage reached.
    * - top, sign-off again on the clean build (``signoff-clean-build``)
      - ``b2db853`` (layout of ``df1ec4f``)
      - pdd_top
-     - full sign-off with ``--record``: every finished check passed, drc and record unfinished
+     - full sign-off with ``--record``: SIGNOFF FAIL, 27 passed, failed levels (the lane's run predates the assertion change); top rows of ``runs/signoff.csv`` renewed
      - passes
      - 0
      - passes
      - 0
-     - unfinished
+     - 0 (546 windows)
      - 267,161

@@ -96,6 +96,12 @@ drc                         0 (546 windows)                     0 (546 windows)
 wire length                 not kept                            483,908 um
 ==========================  ==================================  ==================================
 
-At ``b2db853`` (the pending row removed, the assertion waiting for a reset), ``signoff run signoff/pdd_top.toml --record`` on the same build passed every check that had finished when this record was written, among them ``gatesim`` (24 of 24 items), ``mutants``, ``lvs``, ``ir``, ``slack``, ``clocks`` and ``electrical``; ``drc`` and ``record`` were still running.
+At ``b2db853`` (the pending row removed, the assertion waiting for a reset), ``signoff run signoff/pdd_top.toml --record`` on the same build gave::
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail pdd_lane: build/signoff/pdd_lane/report.json says PASS, but changed since: rtl/pdd_lane_core.sv
+   SIGNOFF FAIL pdd_top (not signed off): 27 passed; failed: levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+``gatesim`` passed 24 of 24 items and ``drc`` found 0 violations on 546 windows. The run wrote the top's rows of ``runs/signoff.csv``.
 The bench, coverage and mutant checks that CI runs at the top with the lane as RTL passed at ``b2db853`` too.
 The lane's sign-off was not run again at ``b2db853``; its assertion change only weakens a simulation check.

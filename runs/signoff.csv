@@ -16,17 +16,18 @@ pdd_lane,timed_endpoints,45392
 pdd_lane,wire_length_um,801800
 pdd_top,bench_envelope_cycles,25763
 pdd_top,bench_lane_pes,8
-pdd_top,cell_area_um2,3715.57
-pdd_top,core_area_um2,259898
-pdd_top,die_area_um2,262137
+pdd_top,block_outline,267161
+pdd_top,cell_area_um2,3727.8
+pdd_top,core_area_um2,264902
+pdd_top,die_area_um2,267161
 pdd_top,envelope_cycles_at_8_pes,25763
 pdd_top,excepted_endpoints,4
 pdd_top,exceptions,6
-pdd_top,hold_slack_ns,-0.206543
+pdd_top,hold_slack_ns,0.005843
 pdd_top,max_delays_ns,6
 pdd_top,period_ns,1.0666
-pdd_top,power_mw,398.276
-pdd_top,setup_slack_ns,-0.13002
+pdd_top,power_mw,392.042
+pdd_top,setup_slack_ns,0.008016
 pdd_top,synth_cells,14785
 pdd_top,timed_endpoints,28566
-pdd_top,wire_length_um,568855
+pdd_top,wire_length_um,483908

@@ -22,12 +22,12 @@ The lane's core is sized from 52% of its final cell and memory areas, and the to
 The clean build (`make -k -j2 signoff` on a clean clone of `df1ec4f`, `runs/signoff-clean-build.rst`) gave SIGNOFF PASS for the lane with its scan, target and four-state checks, and for the top flat timing in both modes at SS and FF, scan shift through all 20 chains and every target.
 Its top sign-off failed on three items: the pending transition row, which no pin failed any more once the touch-up split the nets that sizing cannot reach, the gate-level simulation from one random seed, where a lane assertion fired inside the reset on random start values, and `record`, since `runs/signoff.csv` held the third pass's top.
 The row was removed and the assertion waits for a reset (`de5ff91`, `b2db853`); the top's sign-off was then run again on the same build at `b2db853` with `--record`:
-every check that had finished when this was written passed (gatesim 24 of 24, mutants, lvs, ir, slack, clocks, electrical and the rest); its drc and record had not finished, so the top is not signed off at one commit yet, and `runs/signoff.csv` still holds the third pass's top.
+SIGNOFF FAIL with 27 checks passed (gatesim 24 of 24, drc 0, lvs, electrical, slack, clocks, mutants and the rest) and one failed: `levels`, since the lane's PASS run predates the assertion change and the lane was not signed off again at `b2db853`. Its figures renewed the top's rows of `runs/signoff.csv`. The design is not signed off at one commit yet.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
 | sign-off, lane | SIGNOFF PASS | SIGNOFF PASS (28 checks) | clean build at `df1ec4f` | met |
-| sign-off, top | SIGNOFF PASS | at `df1ec4f`: SIGNOFF FAIL, 26 passed, failed gatesim (seed 1), electrical (stale pending row) and record; at `b2db853` on the same layout: every finished check passed, drc and record unfinished | layout of the clean build at `df1ec4f`, sign-off at `b2db853` | open |
+| sign-off, top | SIGNOFF PASS | at `df1ec4f`: SIGNOFF FAIL, 26 passed, failed gatesim (seed 1), electrical (stale pending row) and record; at `b2db853` on the same layout: SIGNOFF FAIL, 27 passed, failed `levels` (the lane's run predates the assertion change) | layout of the clean build at `df1ec4f`, sign-off at `b2db853` | open |
 | four-state reset simulation | no unknown control output | pass | clean build at `df1ec4f` | met |
 | bench, bit-exact against the model | 12 runs pass | 12 of 12 pass (15 items) at both levels | sign-off runs above | met |
 | gate-level simulation of the final netlists | pass from every start | lane 24 of 24; top 24 of 24 at `b2db853` (12 failed from seed 1 at `df1ec4f`) | sign-off runs above | met |
@@ -56,7 +56,7 @@ every check that had finished when this was written passed (gatesim 24 of 24, mu
 | top global routing | no overflow | 0, 21 s | clean build | met |
 | stepping B at both levels | SIGNOFF PASS | not built: the ECO's detailed route stopped on DRT-1231 in its trial on the lane | trial of the ECO on the lane's A database, `runs/stepping-b-eco.rst` | open |
 
-Open items: stepping B (the ECO's detailed route, the B sign-off runs and the hand-off views of B), the two fixes that the lane's hold record proposes (both corners from the tree stage on, memory clocks ahead of the balancing chain, `runs/closure-lane-hold-corners.rst`), the difference between the tree stage's clock estimate and the routed clock at the top (74 ps, taken up by the delay chain, `runs/closure-top-lane-drive.rst`), planned repeaters for the profile nets at stepping B's 80 ps (DR15), and `runs/signoff.csv`'s lane rows, which still hold the fourth pass (within 2% of the clean build, so `record` passes).
+Open items: stepping B (the ECO's detailed route, the B sign-off runs and the hand-off views of B), the two fixes that the lane's hold record proposes (both corners from the tree stage on, memory clocks ahead of the balancing chain, `runs/closure-lane-hold-corners.rst`), the difference between the tree stage's clock estimate and the routed clock at the top (74 ps, taken up by the delay chain, `runs/closure-top-lane-drive.rst`), planned repeaters for the profile nets at stepping B's 80 ps (DR15), the lane's sign-off again at `b2db853`, and a clean `make signoff` at one commit.
 The deviation of the strip-synchronous multihit rule from exact multihit stays open (`runs/dr1-multihit.rst`).
 
 ![Top congestion](runs/pdd_top_congestion.png)
