@@ -107,7 +107,7 @@ $(BUILD)/%/eco.odb: $(BUILD)/%/routed.odb lib/eco.tcl %/route.tcl
 	@cat $(@D)/eco.json
 
 # Touch-up repair on the routed wires, routing again only the nets that it changes
-$(BUILD)/%/touchup.odb: $(BUILD)/%/eco.odb lib/touchup.tcl lib/touchup_repair.tcl %/route.tcl
+$(BUILD)/%/touchup.odb: $(BUILD)/%/eco.odb lib/touchup.tcl lib/touchup_repair.tcl lib/repair.tcl %/route.tcl
 	@echo "== touch-up repair of $*"
 	LEVEL=$* $(OPENROAD_RUN) -log $(@D)/touchup.log lib/touchup.tcl > $@.out 2>&1 || { grep -E -A3 "^Error|ERROR" $@.out | tail -8; false; }
 	@cat $(@D)/touchup.json
@@ -115,7 +115,7 @@ $(BUILD)/%/touchup.odb: $(BUILD)/%/eco.odb lib/touchup.tcl lib/touchup_repair.tc
 # A second touch-up round on the first round's wires
 # The top's first round left 3 hold endpoints at -9.2 ps and 12 pins over the transition limit, from its own clock
 # buffers and the post-route repair's hold buffers, which only its fresh wires showed.
-$(BUILD)/%/touchup2.odb: $(BUILD)/%/touchup.odb lib/touchup.tcl lib/touchup_repair.tcl %/route.tcl
+$(BUILD)/%/touchup2.odb: $(BUILD)/%/touchup.odb lib/touchup.tcl lib/touchup_repair.tcl lib/repair.tcl %/route.tcl
 	@echo "== second touch-up of $*"
 	LEVEL=$* TOUCHUP_FROM=touchup TOUCHUP_TO=touchup2 $(OPENROAD_RUN) -log $(@D)/touchup2.log lib/touchup.tcl > $@.out 2>&1 || { grep -E -A3 "^Error|ERROR" $@.out | tail -8; false; }
 	@cat $(@D)/touchup2.json
@@ -123,7 +123,7 @@ $(BUILD)/pdd_top/final.odb: $(BUILD)/pdd_top/touchup2.odb
 $(BUILD)/pdd_top/final.odb: export FINAL_FROM = touchup2
 
 # Fill, netlist, DEF and parasitics
-$(BUILD)/%/final.odb: $(BUILD)/%/touchup.odb lib/final.tcl %/route.tcl
+$(BUILD)/%/final.odb: $(BUILD)/%/touchup.odb lib/final.tcl lib/views.tcl %/route.tcl
 	@echo "== fill and parasitics of $*"
 	LEVEL=$* $(OPENROAD_RUN) -log $(@D)/final.log lib/final.tcl > $@.out 2>&1 || { grep -E -A3 "^Error|ERROR" $@.out | tail -8; false; }
 	@cat $(@D)/final.json
@@ -224,14 +224,15 @@ LEVELS_B := $(BUILD)/pdd_lane_b $(BUILD)/pdd_top_b
 
 # Repair, route and fill on the A layout
 $(addsuffix /eco.odb,$(LEVELS_B)): $(BUILD)/%_b/eco.odb: $(BUILD)/%/final.odb lib/eco_b.tcl lib/objects.tcl \
-  %/eco_b.tcl %/func_b.sdc %/func.sdc %/route.tcl
+  lib/repair.tcl %/eco_b.tcl %/func_b.sdc %/func.sdc %/route.tcl
 	@mkdir -p $(@D)
 	@echo "== stepping B ECO of $*"
 	LEVEL=$* $(OPENROAD_RUN) -log $(@D)/eco.log lib/eco_b.tcl > $@.out 2>&1 || { grep -E -A3 "^Error|ERROR" $@.out | tail -8; false; }
 	@cat $(@D)/eco.json
 
 # Netlist, DEF and parasitics
-$(addsuffix /final.odb,$(LEVELS_B)): $(BUILD)/%_b/final.odb: $(BUILD)/%_b/eco.odb lib/final_b.tcl %/func_b.sdc
+$(addsuffix /final.odb,$(LEVELS_B)): $(BUILD)/%_b/final.odb: $(BUILD)/%_b/eco.odb lib/final_b.tcl lib/views.tcl \
+  %/func_b.sdc
 	@echo "== stepping B views of $*"
 	LEVEL=$* $(OPENROAD_RUN) -log $(@D)/final.log lib/final_b.tcl > $@.out 2>&1 || { grep -E -A3 "^Error|ERROR" $@.out | tail -8; false; }
 	@cat $(@D)/final.json

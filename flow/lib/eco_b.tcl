@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/lib/objects.tcl
+source $flow_dir/lib/repair.tcl
 source $flow_dir/$level/route.tcl
 source $flow_dir/$level/eco_b.tcl
 
@@ -33,9 +34,6 @@ foreach inst [$block getInsts] {
     incr placed_cells
   }
 }
-proc pins_of {net} {
-  return [lsort [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]]
-}
 set pins_before [dict create]
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
@@ -66,9 +64,6 @@ set_propagated_clock [all_clocks]
 step_done parasitics
 
 # Timing figures (ps)
-proc setup_figures {} {
-  return [list [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
-}
 proc hold_at {corner} {
   return [expr {[sta::worst_slack_scene [sta::find_scene $corner] min] * 1e12}]
 }
@@ -116,13 +111,6 @@ proc worst_slew {nets} {
   }
   return $worst
 }
-proc net_slew {net} {
-  set worst 0.0
-  foreach pin [get_pins -of_objects $net] {
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
-  }
-  return $worst
-}
 
 # Area and threshold figures
 proc cell_figures {} {
@@ -163,31 +151,6 @@ set before [report_state before]
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $build_dir/eco_hold_before.rpt
 report_check_types -max_slew -violators > $build_dir/eco_limits_before.rpt
 step_done report_before
-
-# Cells by name with their masters
-proc cell_masters {} {
-  set masters [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  return $masters
-}
-
-# Take a step back: remove its new cells and give resized cells their old masters
-proc take_back {masters} {
-  set added {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name]} {
-      lappend added $name
-    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-      replace_cell [get_cells $name] [dict get $masters $name]
-    }
-  }
-  if {[llength $added]} {
-    remove_buffers {*}$added
-  }
-}
 
 # Size up the drivers of slow data nets
 # Each pass gives every driver over the limit the smallest size of its family whose drive, scaled by its slew against
@@ -307,10 +270,6 @@ step_done parasitics_again
 # Split the nets still over the limit
 # The load pins over the aim move to a buffer halfway between the driver and their centre, which halves the wire on
 # each side.
-proc pin_location {pin} {
-  set box [[sta::sta_to_db_pin $pin] getBBox]
-  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
 proc new_name {prefix} {
   global block name_index
   while {[$block findInst ${prefix}_[incr name_index]] ne "NULL" || [$block findNet ${prefix}_$name_index] ne "NULL"} {}
@@ -446,7 +405,7 @@ if {[llength $short]} {
   repair_timing -hold -hold_margin $eco_b_hold_margin_ps -max_buffer_percent 2
   if {![setup_kept $wns $tns]} {
     puts "ECO B: hold repair cost setup, taken back"
-    take_back $masters
+    take_back_step $masters
   }
 }
 set_dont_use [get_lib_cells $eco_b_delay_cells]
@@ -463,7 +422,7 @@ if {$wns < 0} {
   repair_timing -setup -repair_tns 100 -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_pin_swap \
     -skip_size_down
   if {![setup_kept $wns $tns]} {
-    take_back $masters
+    take_back_step $masters
   }
   if {[llength $new_cells]} {
     unset_dont_touch [get_cells $new_cells]

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/lib/objects.tcl
+source $flow_dir/lib/views.tcl
 source $flow_dir/$level/route.tcl
 # Take the touched-up database, or the one that FINAL_FROM names
 set source_stage [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "touchup"}]
@@ -17,15 +18,7 @@ global_connect
 check_placement -verbose
 
 # Write the views before extraction, which drops the router's patches
-save_stage final
-write_def $build_dir/final.def
-# Leave the cells without logic out of the netlist
-set physical [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
-  set name [[$inst getMaster] getName]
-  expr {[regexp {^(TAPCELL|FILLER|DECAP)} $name] ? $name : [continue]}
-}]]
-write_verilog -remove_cells $physical $build_dir/final.v
-write_verilog -include_pwr_gnd $build_dir/final_pg.v
+write_level_views
 
 # Extract and report
 define_process_corner -ext_model_index 0 X
@@ -34,17 +27,4 @@ write_spef $build_dir/final.spef
 # The extraction reaches the timer only through the written file: without this, the reports below were timed
 # without wire parasitics and showed no transition violations.
 read_spef $build_dir/final.spef
-report_tns
-report_wns
-report_worst_slack -min
-report_clock_skew
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build_dir/final_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build_dir/final_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/final_limits.rpt
-write_figures final [dict create \
-  level $level \
-  wns_ns [expr {[sta::worst_slack_cmd max] * 1e9}] \
-  tns_ns [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
-  hold_wns_ns [expr {[sta::worst_slack_cmd min] * 1e9}] \
-  hold_tns_ns [expr {[sta::total_negative_slack_cmd min] * 1e9}] \
-  standard_cell_area_um2 [standard_cell_area]]
+report_level_timing

@@ -6,6 +6,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/lib/objects.tcl
+source $flow_dir/lib/repair.tcl
 source $flow_dir/$level/route.tcl
 source $flow_dir/$level/clock.tcl
 

@@ -2,11 +2,11 @@
 #
 # Needs: block, build_dir, flow_dir, level, platform_dir, touchup_hold_margin_ps, touchup_setup_margin_ps,
 # touchup_ports_on_extracted_clock, detail_route_iterations, the parasitics that the post-route repair extracted
-# (${touchup_from}_after.spef), touchup_from and touchup_to, and the procedures save_stage, write_figures, placement_of, record_placement and
-# legalize_changed_cells. Routing layers and adjustments are set. The level's route.tcl may add touchup_slew_margin,
-# touchup_clock_slew_ps and touchup_clock_buffer, which turn on the transition and clock steps (with
-# cts_sink_cluster_diameter from its clock.tcl), and touchup_split_slew_ps with touchup_split_buffer, which turn on
-# the split step (with touchup_split_clock_slew_ps and touchup_clock_buffer).
+# (${touchup_from}_after.spef), touchup_from and touchup_to, the procedures of repair.tcl, and save_stage,
+# write_figures, placement_of, record_placement and legalize_changed_cells. Routing layers and adjustments are set.
+# The level's route.tcl may add touchup_slew_margin, touchup_clock_slew_ps and touchup_clock_buffer, which turn on
+# the transition and clock steps (with cts_sink_cluster_diameter from its clock.tcl), and touchup_split_slew_ps with
+# touchup_split_buffer, which turn on the split step (with touchup_split_clock_slew_ps and touchup_clock_buffer).
 
 # Global routes of every net, which the router keeps while it follows the changes
 # Without them in memory, the incremental route ends with guides that leave kept nets' pins unvisited in detailed
@@ -38,9 +38,6 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Record cells and connections
-proc pins_of {net} {
-  return [lsort [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]]
-}
 set placed_before [record_placement]
 set pins_before [dict create]
 foreach net [$block getNets] {
@@ -52,33 +49,6 @@ foreach net [$block getNets] {
 # A step that lowers WNS or TNS is taken back: its new buffers are removed and its resized cells get their old
 # masters. In the top's third pass the design repair here split lane-drive nets with buffers placed by estimate and
 # cost 171 ps of setup, so the touch-up no longer runs the design repair.
-proc setup_figures {} {
-  return [list [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
-}
-proc cell_masters {} {
-  set masters [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  return $masters
-}
-proc take_back_step {masters} {
-  set added {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name]} {
-      lappend added $name
-    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-      $inst swapMaster [[ord::get_db] findMaster [dict get $masters $name]]
-    }
-  }
-  if {[llength $added]} {
-    remove_buffers {*}$added
-  }
-  if {[llength [[ord::get_db_block] getInsts]] != [dict size $masters]} {
-    error "taking back a repair step left [llength [[ord::get_db_block] getInsts]] cells against [dict size $masters]"
-  }
-}
 proc gated_step {label command} {
   lassign [setup_figures] wns_before tns_before
   set masters [cell_masters]
@@ -127,13 +97,6 @@ proc stronger_master {master} {
   }
   return $best
 }
-proc net_slew {net} {
-  set worst 0.0
-  foreach pin [get_pins -of_objects $net] {
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
-  }
-  return $worst
-}
 proc size_up_slow_drivers {margin_percent} {
   with_output_to_variable report {
     report_check_types -max_slew -violators
@@ -179,10 +142,6 @@ if {[info exists touchup_slew_margin]} {
 # Sign-off judges clock-pin transitions at the typical corner, which the touch-up does not load, so a limit at SS
 # stands in for that one. The slow pins of one net are grouped by place (within the tree's cluster diameter), and
 # each group moves to a new buffer at its centre, so that the long wire drives one input and not the registers.
-proc pin_location {pin} {
-  set box [[sta::sta_to_db_pin $pin] getBBox]
-  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
 proc split_slow_clock_sinks {limit_ps diameter_um buffer_cell} {
   set nets [dict create]
   foreach pin [sta::all_registers -clock_pins] {
