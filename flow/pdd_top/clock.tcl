@@ -2,6 +2,8 @@
 
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set cts_root_buffer BUFx12f_ASAP7_75t_R
+# Transition aim at SS for the pins of clock nets (ps)
+set cts_clock_slew_aim_ps 55
 set cts_sink_cluster_size 12
 set cts_sink_cluster_diameter 30
 set cts_port_buffer BUFx16f_ASAP7_75t_R

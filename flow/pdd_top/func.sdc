@@ -29,10 +29,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # Port environment
 set stream_inputs [get_ports {s_axis_tdata* s_axis_tlast s_axis_tvalid m_axis_tready}]
 set stream_outputs [get_ports {s_axis_tready m_axis_tdata* m_axis_tlast m_axis_tvalid}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-# Drive the clock port too, except while the lane's timing views are written, which would count the driver into every arc.
-if {![info exists ::writing_views]} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
+# Drive every input with a buffer, except while the timing views are written
+# write_timing_model and the measured check margins would count that driver into every arc, and the chip top adds
+# its own. The views get a plain input transition instead.
+if {[info exists ::writing_views]} {
+  set_input_transition 20 [all_inputs]
+} else {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 2 [all_outputs]
 
