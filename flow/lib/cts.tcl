@@ -334,6 +334,94 @@ report_clock_skew
 report_tns
 report_wns
 
+# Split the clock nets whose loads read slow transitions
+# The tree builder's leaf nets drive up to 15 buffers, and moving leaf buffers to their registers and hanging the
+# memories on the leaves' feeds lengthens those nets. On the routed layouts of df1ec4f, 37 lane and 57 top clock-net
+# pins read over 60 ps at TT (up to 108 and 116 ps), all buffer and gate pins inside the tree, which sign-off's
+# clock-pin check, made at the sinks, does not see. The loads of each slow net are halved by place, and each half
+# gets a buffer at its centre, so that every load of the net keeps the same depth. A net with one load gets a buffer
+# halfway along instead. It runs before the top's chain, which then balances the
+# top's registers against the lanes, and leaves the port buffer's net, whose loads the chain sorts, as it is.
+proc split_slow_clock_nets {aim_ps buffer_cell passes} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set count 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    estimate_parasitics -placement
+    set split 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+      if {[[[$net getFirstOutput] getInst] getName] eq "clkbuf_port"} continue
+      set sta_net [get_nets -quiet [$net getName]]
+      if {$sta_net eq ""} continue
+      set slow 0
+      foreach pin [get_pins -quiet -of_objects $sta_net] {
+        if {[get_property $pin slew_max] > $aim_ps} {
+          set slow 1
+          break
+        }
+      }
+      if {!$slow} continue
+      set driver [$net getFirstOutput]
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] == 0} continue
+      lassign [pin_centre $driver] dx dy
+      if {[llength $loads] == 1} {
+        lassign [pin_centre [lindex $loads 0]] lx ly
+        set groups [list [list [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}] $loads]]
+      } else {
+        # Halve the loads along the longer side of their box
+        set xs [lmap iterm $loads {lindex [pin_centre $iterm] 0}]
+        set ys [lmap iterm $loads {lindex [pin_centre $iterm] 1}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set sorted [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [pin_centre $iterm] $axis]}]]
+        set half [expr {[llength $sorted] / 2}]
+        set groups {}
+        foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+          set members [lmap entry $part {lindex $entry 0}]
+          set sum_x 0
+          set sum_y 0
+          foreach iterm $members {
+            lassign [pin_centre $iterm] x y
+            incr sum_x $x
+            incr sum_y $y
+          }
+          lappend groups [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $members]
+        }
+      }
+      foreach group $groups {
+        lassign $group x y members
+        set buffer [odb::dbInst_create $block $master clkbuf_group_$count]
+        set branch [odb::dbNet_create $block clk_group_$count]
+        $branch setSigType CLOCK
+        foreach iterm $members {
+          $iterm disconnect
+          $iterm connect $branch
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $branch
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr count
+      }
+      incr split
+      if {$pass > 1} {
+        puts "Split again in pass $pass: [$net getName], [llength $loads] loads"
+      }
+    }
+    puts "Slow clock nets split in pass $pass: $split"
+    if {$split == 0} break
+    global_connect
+    detailed_placement
+  }
+  puts "Clock group buffers: $count"
+}
+split_slow_clock_nets $cts_clock_slew_aim_ps $cts_root_buffer 4
+global_connect
+read_checked_sdc $flow_dir/$level/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 # Delay the top's own tree by the blocks' insertion delay
 # A chain of buffers between the port's buffer and the rest of the tree brings the top's registers level with the
 # registers inside the blocks, whose delay the blocks' timing views give as the clock tree path.
@@ -393,87 +481,6 @@ if {[llength $block_pins]} {
   report_tns
   report_wns
 }
-
-# Split the clock nets whose loads read slow transitions
-# The tree builder's leaf nets drive up to 15 buffers, and moving leaf buffers to their registers and hanging the
-# memories on the leaves' feeds lengthens those nets. On the routed layouts of df1ec4f, 37 lane and 57 top clock-net
-# pins read over 60 ps at TT (up to 108 and 116 ps), all buffer and gate pins inside the tree, which sign-off's
-# clock-pin check, made at the sinks, does not see. The loads of each slow net are halved by place, and each half
-# gets a buffer at its centre, so that every load of the net keeps the same depth. A net with one load gets a buffer
-# halfway along instead. It runs after the top's chain, which finds the lanes' feed among the port buffer's loads.
-proc split_slow_clock_nets {aim_ps buffer_cell passes} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $buffer_cell]
-  set count 0
-  for {set pass 1} {$pass <= $passes} {incr pass} {
-    estimate_parasitics -placement
-    set split 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
-      set sta_net [get_nets -quiet [$net getName]]
-      if {$sta_net eq ""} continue
-      set slow 0
-      foreach pin [get_pins -quiet -of_objects $sta_net] {
-        if {[get_property $pin slew_max] > $aim_ps} {
-          set slow 1
-          break
-        }
-      }
-      if {!$slow} continue
-      set driver [$net getFirstOutput]
-      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-      if {[llength $loads] == 0} continue
-      lassign [pin_centre $driver] dx dy
-      if {[llength $loads] == 1} {
-        lassign [pin_centre [lindex $loads 0]] lx ly
-        set groups [list [list [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}] $loads]]
-      } else {
-        # Halve the loads along the longer side of their box
-        set xs [lmap iterm $loads {lindex [pin_centre $iterm] 0}]
-        set ys [lmap iterm $loads {lindex [pin_centre $iterm] 1}]
-        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-        set sorted [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [pin_centre $iterm] $axis]}]]
-        set half [expr {[llength $sorted] / 2}]
-        set groups {}
-        foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
-          set members [lmap entry $part {lindex $entry 0}]
-          set sum_x 0
-          set sum_y 0
-          foreach iterm $members {
-            lassign [pin_centre $iterm] x y
-            incr sum_x $x
-            incr sum_y $y
-          }
-          lappend groups [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $members]
-        }
-      }
-      foreach group $groups {
-        lassign $group x y members
-        set buffer [odb::dbInst_create $block $master clkbuf_group_$count]
-        set branch [odb::dbNet_create $block clk_group_$count]
-        $branch setSigType CLOCK
-        foreach iterm $members {
-          $iterm disconnect
-          $iterm connect $branch
-        }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $branch
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        incr count
-      }
-      incr split
-    }
-    puts "Slow clock nets split in pass $pass: $split"
-    if {$split == 0} break
-    global_connect
-    detailed_placement
-  }
-  puts "Clock group buffers: $count"
-}
-split_slow_clock_nets $cts_clock_slew_aim_ps $cts_root_buffer 4
-global_connect
-estimate_parasitics -placement
 
 # Bring late port registers nearer the mean arrival
 lift_late_port_registers $port_skew_limit_ps
