@@ -339,9 +339,10 @@ report_wns
 # memories on the leaves' feeds lengthens those nets. On the routed layouts of df1ec4f, 37 lane and 57 top clock-net
 # pins read over 60 ps at TT (up to 108 and 116 ps), all buffer and gate pins inside the tree, which sign-off's
 # clock-pin check, made at the sinks, does not see. The loads of each slow net are halved by place, and each half
-# gets a buffer at its centre, so that every load of the net keeps the same depth. A net with one load gets a buffer
-# halfway along instead. It runs before the top's chain, which then balances the
-# top's registers against the lanes, and leaves the port buffer's net, whose loads the chain sorts, as it is.
+# gets a buffer at its centre, so that every load of the net keeps the same depth. A half of one or two loads, and a
+# net with one load, get their buffer halfway from the driver instead. It runs before the top's chain, which then balances the
+# top's registers against the lanes. The port buffer's net, whose loads the chain sorts, and the lanes' feed stay as
+# they are: a split on the feed put the lanes' clock 47 ps later and cost 56 ps of setup on lane outputs at the top.
 proc split_slow_clock_nets {aim_ps buffer_cell passes} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_cell]
@@ -351,7 +352,8 @@ proc split_slow_clock_nets {aim_ps buffer_cell passes} {
     set split 0
     foreach net [$block getNets] {
       if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
-      if {[[[$net getFirstOutput] getInst] getName] eq "clkbuf_port"} continue
+      if {[string match clkbuf_port [[[$net getFirstOutput] getInst] getName]]} continue
+      if {[lsearch -glob {clkbuf_blocks clkbuf_feed_* clkbuf_block_*} [[[$net getFirstOutput] getInst] getName]] >= 0} continue
       set sta_net [get_nets -quiet [$net getName]]
       if {$sta_net eq ""} continue
       set slow 0
@@ -386,7 +388,13 @@ proc split_slow_clock_nets {aim_ps buffer_cell passes} {
             incr sum_x $x
             incr sum_y $y
           }
-          lappend groups [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $members]
+          set x [expr {$sum_x / [llength $members]}]
+          set y [expr {$sum_y / [llength $members]}]
+          if {[llength $members] < 3} {
+            set x [expr {($dx + $x) / 2}]
+            set y [expr {($dy + $y) / 2}]
+          }
+          lappend groups [list $x $y $members]
         }
       }
       foreach group $groups {
