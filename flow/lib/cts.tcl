@@ -268,6 +268,7 @@ repair_clock_nets
 
 # Feed each block from a buffer beside its clock pin, driven straight from the port's buffer
 set column_buffer {}
+set lane_feed {}
 if {[llength $block_pins]} {
   set column_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_port_buffer] clkbuf_blocks]
   set column_net [odb::dbNet_create $block clk_blocks]
@@ -320,6 +321,19 @@ if {[llength $block_pins]} {
     $buffer setPlacementStatus PLACED
     incr count
   }
+  # A buffer halfway between the port's buffer and the column buffer
+  # The column buffer's input read 89 ps at SS at global route without it, at the end of the wire from the die's edge.
+  set lane_feed [odb::dbInst_create $block [[ord::get_db] findMaster $cts_port_buffer] clkbuf_column]
+  set lane_feed_net [odb::dbNet_create $block clk_column]
+  $lane_feed_net setSigType CLOCK
+  [$column_buffer findITerm A] disconnect
+  [$column_buffer findITerm A] connect $lane_feed_net
+  [$lane_feed findITerm A] connect $root_net
+  [$lane_feed findITerm Y] connect $lane_feed_net
+  lassign [$root getLocation] rx ry
+  lassign [$column_buffer getLocation] cx cy
+  $lane_feed setLocation [expr {($rx + $cx) / 2}] [expr {($ry + $cy) / 2}]
+  $lane_feed setPlacementStatus PLACED
   global_connect
 }
 detailed_placement
@@ -353,7 +367,7 @@ proc split_slow_clock_nets {aim_ps buffer_cell passes} {
     foreach net [$block getNets] {
       if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
       if {[string match clkbuf_port [[[$net getFirstOutput] getInst] getName]]} continue
-      if {[lsearch -glob {clkbuf_blocks clkbuf_feed_* clkbuf_block_*} [[[$net getFirstOutput] getInst] getName]] >= 0} continue
+      if {[lsearch -glob {clkbuf_column clkbuf_blocks clkbuf_feed_* clkbuf_block_*} [[[$net getFirstOutput] getInst] getName]] >= 0} continue
       set sta_net [get_nets -quiet [$net getName]]
       if {$sta_net eq ""} continue
       set slow 0
@@ -424,7 +438,7 @@ proc split_slow_clock_nets {aim_ps buffer_cell passes} {
   }
   puts "Clock group buffers: $count"
 }
-split_slow_clock_nets $cts_clock_slew_aim_ps $cts_root_buffer 4
+split_slow_clock_nets $cts_clock_slew_aim_ps $cts_root_buffer 6
 global_connect
 read_checked_sdc $flow_dir/$level/func.sdc
 set_propagated_clock [all_clocks]
@@ -458,7 +472,7 @@ if {[llength $block_pins]} {
   }
   set block_clock [get_pins [lmap pin $block_pins {concat [[$pin getInst] getName]/[[$pin getMTerm] getName]}]]
   set chain_net $root_net
-  set loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] && [$iterm getInst] ne $column_buffer ? $iterm : [continue]}}]
+  set loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] && [$iterm getInst] ne $lane_feed ? $iterm : [continue]}}]
   set step 0
   while 1 {
     set block_registers [expr {[mean_arrival $block_clock] + $insertion}]

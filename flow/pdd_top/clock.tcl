@@ -16,7 +16,8 @@ set cts_memory_feed_limit 2
 # Lanes
 set block_clock_pins {pdd_lane clk}
 set cts_block_buffer BUFx16f_ASAP7_75t_R
-set cts_chain_buffer BUFx4_ASAP7_75t_R
+# The chain's last buffer drives the long wire to the tree's root: a BUFx4 there left 88 ps at its far end at SS.
+set cts_chain_buffer BUFx8_ASAP7_75t_R
 set cts_chain_step_ps 25
 set cts_chain_limit 40
 # The routed top's registers stood 74 ps later against the lanes' clock pins than this stage estimates (643.0 against

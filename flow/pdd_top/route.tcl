@@ -42,8 +42,9 @@ set touchup_slew_margin 10
 set touchup_clock_slew_ps 64
 set touchup_clock_buffer BUFx4_ASAP7_75t_R
 # Data pins still over 108 ps at SS after sizing (a driver at its largest size, a delay cell, the leaf wire in front
-# of a clock buffer: 12 pins over 120 ps in the fifth pass) move to a buffer halfway along their net; pins on a clock
-# net only from 120 ps, the limit itself.
+# of a clock buffer: 12 pins over 120 ps in the fifth pass) move to a buffer halfway along their net. Pins on a clock
+# net move from 58 ps, inside the 60 ps clock limit: the tree stage aims at 55 ps on placement estimates, and routed
+# wires that detour leave a few over (10 pins at SS at global route).
 set touchup_split_slew_ps 108
-set touchup_split_clock_slew_ps 120
+set touchup_split_clock_slew_ps 58
 set touchup_split_buffer BUFx4_ASAP7_75t_R
