@@ -68,9 +68,11 @@ layout-lane:
 layout: layout-lane
 	$(MAKE) -C flow THREADS=$(THREADS) top
 
-# Full sign-off of both levels and the project's own checks
+# Full sign-off of both levels in both steppings, and the project's own checks
 # Run it as 'make -k -j2 signoff': each step fails on its own, and the lane's checks run beside the top's layout.
-signoff: signoff-lane signoff-top scan-lane scan-top flat-timing targets-lane targets-top fourstate
+# Stepping B comes before the top's checks, so that its ECO starts as soon as stepping A's layout is done and runs
+# beside them. The four-state run serves both steppings, whose RTL is the same.
+signoff: signoff-lane signoff-b signoff-top scan-lane scan-top flat-timing targets-lane targets-top fourstate
 
 signoff-lane: layout-lane
 	signoff run signoff/pdd_lane.toml -j $(THREADS) --out build/signoff/pdd_lane
@@ -94,12 +96,13 @@ targets-top: layout
 	$(PYTHON) scripts/check_targets.py pdd_top
 
 # Stepping B, the timing ECO on stepping A's routed levels, and its sign-off
-.PHONY: layout-b signoff-b signoff-lane-b signoff-top-b handoff
+.PHONY: layout-b signoff-b signoff-lane-b signoff-top-b scan-b scan-lane-b scan-top-b flat-timing-b targets-b \
+        targets-lane-b targets-top-b handoff
 
 layout-b: layout
 	$(MAKE) -C flow THREADS=$(THREADS) lane-b top-b
 
-signoff-b: signoff-lane-b signoff-top-b
+signoff-b: signoff-lane-b signoff-top-b scan-b flat-timing-b targets-b
 
 signoff-lane-b: layout-b
 	signoff run signoff/pdd_lane_b.toml -j $(THREADS) --out build/signoff/pdd_lane_b
@@ -108,6 +111,21 @@ signoff-lane-b: layout-b
 signoff-top-b: layout-b signoff-lane-b
 	signoff run signoff/pdd_top_b.toml -j $(THREADS) --out build/signoff/pdd_top_b
 
+scan-b: scan-lane-b scan-top-b
+scan-lane-b: layout-b
+	$(PYTHON) tests/scan/run.py --level pdd_lane --stepping b
+scan-top-b: layout-b
+	$(PYTHON) tests/scan/run.py --level pdd_top --stepping b
+
+flat-timing-b: layout-b
+	$(PYTHON) scripts/flat_timing.py --stepping b
+
+targets-b: targets-lane-b targets-top-b
+targets-lane-b: layout-b
+	$(PYTHON) scripts/check_targets.py pdd_lane --stepping b
+targets-top-b: layout-b
+	$(PYTHON) scripts/check_targets.py pdd_top --stepping b
+
 # Hand-off views of both levels and both steppings, in build/handoff
 # The SPEF files are those of the sign-off runs, so run 'make signoff' and 'make signoff-b' first.
 handoff: layout layout-b
@@ -115,3 +133,17 @@ handoff: layout layout-b
 
 clean:
 	rm -rf build/*
+
+# Timing abstracts against flat timing of their own netlists and parasitics, port by port at SS, TT and FF
+# Both levels run even when the lane fails, and the top is measured only where make handoff has written its views.
+.PHONY: abstract-accuracy
+
+abstract-accuracy:
+	status=0; \
+	$(PYTHON) scripts/abstract_accuracy.py --level pdd_lane --jobs 2 --threads 2 || status=1; \
+	if [ -f build/handoff/pdd_top_a/pdd_top_SS.lib ]; then \
+	  $(PYTHON) scripts/abstract_accuracy.py --level pdd_top --views build/handoff/pdd_top_a --jobs 2 --threads 2 || status=1; \
+	else \
+	  echo "NOT RUN  pdd_top: no views in build/handoff/pdd_top_a (make handoff)"; \
+	fi; \
+	exit $$status

@@ -176,6 +176,33 @@ The accuracy of the top's own views (``pdd_top_SS.lib`` and so on) against flat 
 Until it is, allow on paths into and out of the block for the error that the lane's views showed (up to 21 ps of hold at SS), and time the block's ports flat with its netlist and SPEF before tape-out.
 Every figure that rests on the memories' typical-only timing model is an estimate.
 
+Measured accuracy of the views
+------------------------------
+
+The views of both levels at stepping A were timed against flat timing of their own netlist and SPEF, port by port, on the clean build at ``df1ec4f`` (run record "Timing abstracts against flat timing", ``make abstract-accuracy``).
+Both sides had ``clk`` ideal at the port, 20 ps at every input, 2 fF on every output and zero port delays.
+This measurement takes the place of the estimate for the top's views given above.
+The table gives the largest optimism at any port in ps, where the view shows more slack or an earlier late arrival than flat timing.
+
+=====  ======  =====  =====  ====================  =====================
+Level  Corner  Setup  Hold   Late clock-to-output  Early clock-to-output
+=====  ======  =====  =====  ====================  =====================
+lane   SS      1.4    28.2   0.2                   0.0
+lane   TT      3.3    16.4   0.2                   0.0
+lane   FF      4.0    10.0   0.2                   0.0
+top    SS      39.3   22.7   6.2                   0.0
+top    TT      29.8   11.5   4.8                   0.0
+top    FF      23.9   6.8    3.9                   0.0
+=====  ======  =====  =====  ====================  =====================
+
+The mean difference is at most 3.2 ps at every corner.
+Every hold error above 5 ps is at an input of 2.3 fF or more in the view (lane ``cfg_nodes``, ``cfg_entry[11]``, ``cfg_flag_near[8]`` and ``prof_node`` bits, top ``scan_in[4]`` to ``[15]``), since each view's check margins still hold the delay of the BUFx2 that drives the level's inputs in its own constraints.
+Until the views are written again without it, allow at such an input about 3 ps of hold for each fF of the view's pin capacitance at SS, 2 ps at TT and 1 ps at FF.
+The top's setup figure is ``rst_n`` alone, whose arc comes from the block's bound on its asynchronous reset, and the top's view has no hold arc on it.
+The top's outputs from the lanes (``scan_out[4]`` to ``[15]``) leave up to 6.2 ps early in the view at SS, because the lane views inside it were written from an ideal clock edge.
+The views of both levels are written that way, and at the lane a 14 ps edge at ``clk`` delays every register by about 5 ps at SS in flat timing, so allow for your clock edge at the block's pin as well.
+Every figure rests on the memories' typical-only timing model and is an estimate.
+
 What is not signed off
 ----------------------
 

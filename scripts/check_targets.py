@@ -2,6 +2,7 @@
 """Targets outside sign-off"""
 
 import argparse
+import json
 import os
 import re
 import subprocess
@@ -20,6 +21,18 @@ MAX_HOLD_AREA = 10.0
 PORT_SKEW_SHARE = 5.0
 PIN_EDGE = {"pdd_lane": "east", "pdd_top": "south"}
 CORNERS = ["SS", "FF"]
+
+# Transition
+# The specification holds clock nets to 60 ps in both steppings. Sign-off judges clock pins at the sinks (at TT), and
+# its electrical check read the tree's own buffer and gate inputs against the data limit, so every pin that the timer
+# places in the clock network is counted here at SS on the extracted wires. Data transition (120 ps in A, 80 ps in B,
+# from each stepping's constraints) is sign-off's and is only reported here.
+DATA_SLEW = {"a": 120.0, "b": 80.0}
+MAX_CLOCK_SLEW = 60.0
+# Stepping B keeps A's utilization, channel, pin, SLVT and hold-buffer targets, since its floorplan is frozen, and adds
+# its own moved-cell limit.
+MAX_MOVED = 3.0
+SLOW_PINS_LISTED = 5
 
 
 def pending_rows():
@@ -51,12 +64,14 @@ def bus_of(name):
 class Session:
     """One OpenROAD session of the measuring script, at one corner"""
 
-    def __init__(self, level, odb, corner, geometry, spef, timeout, log):
+    def __init__(self, level, odb, corner, geometry, spef, timeout, log, stepping):
         self.measured = {}
         self.lines = []
+        transition = f"{DATA_SLEW[stepping.name]} {MAX_CLOCK_SLEW}" if geometry else ""
         environment = dict(os.environ, CHECK_LEVEL=level, CHECK_ODB=odb, CHECK_CORNER=corner,
                            CHECK_GEOMETRY="1" if geometry else "0", CHECK_SPEF=spef or "",
-                           CHECK_LANE_BUILD=os.path.join(BUILD, "pdd_lane"))
+                           CHECK_LANE_BUILD=stepping.lane_build, CHECK_SDC=stepping.sdc(level),
+                           CHECK_TRANSITION=transition)
         command = ["openroad", "-no_init", "-no_splash", "-threads", "4", "-exit",
                    os.path.join(ROOT, "scripts", "check_targets.tcl")]
         print(f"running openroad on {odb} at {corner}, log {log}", flush=True)
@@ -89,7 +104,7 @@ class Session:
             name = words[1]
             values = dict(zip(words[2::2], words[3::2]))
             self.measured.setdefault(name, []).append(values)
-        elif words[0] in ("group", "wanted", "pin", "arrival"):
+        elif words[0] in ("group", "wanted", "pin", "arrival", "slow"):
             self.lines.append(words)
         elif line == "measurements done":
             self.measured["done"] = [{}]
@@ -97,15 +112,32 @@ class Session:
             print(f"  {line}", flush=True)
 
 
+class Stepping:
+    """Folders and constraints of one stepping"""
+
+    def __init__(self, name):
+        self.name = name
+        self.suffix = "" if name == "a" else "_" + name
+        self.lane_build = os.path.join(BUILD, "pdd_lane" + self.suffix)
+
+    def folder(self, level):
+        return os.path.join(BUILD, level + self.suffix)
+
+    def sdc(self, level):
+        return os.path.join(ROOT, "flow", level, f"func{self.suffix}.sdc")
+
+
 class Targets:
-    def __init__(self, level):
+    def __init__(self, level, stepping):
         self.level = level
+        self.stepping = stepping
+        self.name = level + stepping.suffix
         self.pending = pending_rows()
         self.failures = 0
         self.opened = []
 
     def result(self, item, passed, text):
-        key = f"targets-{self.level}-{item}"
+        key = f"targets-{self.name}-{item}"
         if not passed and key in self.pending:
             print(f"OPEN  {item}: {text} (pending as {key}: {self.pending[key]})")
             self.opened.append(key)
@@ -161,6 +193,38 @@ class Targets:
         self.result("hold-buffers", cells > 0 and share < MAX_HOLD_AREA,
                     f"{share:.2f}% ({figures['count']} buffers, {float(figures['area_um2']):.1f} of "
                     f"{cells:.0f} um2 standard-cell area), limit under {MAX_HOLD_AREA:.0f}%")
+
+    def check_moved(self, path):
+        try:
+            with open(path) as file:
+                figures = json.load(file)
+        except (OSError, ValueError) as problem:
+            self.unmeasured("moved", f"cannot read {path}: {problem}")
+            return
+        missing = [key for key in ("cells_moved", "placed_cells", "moved_pct") if key not in figures]
+        if missing:
+            self.unmeasured("moved", f"{path} has no {', '.join(missing)}")
+            return
+        moved = int(figures["cells_moved"])
+        placed = int(figures["placed_cells"])
+        share = 100.0 * moved / placed if placed else 100.0
+        agrees = abs(share - float(figures["moved_pct"])) < 0.01
+        self.result("moved", placed > 0 and agrees and share <= MAX_MOVED,
+                    f"{share:.2f}% ({moved} of {placed} placed cells of stepping A, from {path}), "
+                    f"limit {MAX_MOVED:.0f}%" + ("" if agrees else f"; its moved_pct {figures['moved_pct']} differs"))
+
+    def check_transition(self, kind, figures, lines, spef):
+        slow = [words for words in lines if words[0] == "slow" and words[1] == kind]
+        pins = int(figures["pins"])
+        over = int(figures["over"])
+        listed = ", ".join(f"{words[3]} {float(words[2]):.1f}" for words in slow[:SLOW_PINS_LISTED])
+        text = (f"{over} of {pins} {kind} pins over {float(figures['limit_ps']):.0f} ps at {figures['corner']}, "
+                f"worst {float(figures['worst_ps']):.1f} ps, on {spef or 'placement estimates'} with "
+                f"{os.path.relpath(self.stepping.sdc(self.level), ROOT)}" + (f"; worst pins {listed}" if over else ""))
+        if kind == "data":
+            print(f"INFO  data-transition (judged by sign-off): {text}")
+        else:
+            self.result(f"{kind}-transition", pins > 0 and over == 0, text)
 
     def check_pins(self, lines):
         groups = {}
@@ -252,7 +316,21 @@ class Targets:
               + ("; the database has no clock tree yet" if clock.get("tree_buffers") == "0" else ""))
 
     def run(self, odb, spef, timeout):
-        print(f"checking targets of {self.level} on {odb}")
+        stepping = self.stepping
+        print(f"checking targets of {self.name} on {odb}")
+        if stepping.name == "b":
+            print(f"INFO  stepping B keeps A's utilization, channel, pin, SLVT ({MAX_SLVT:.0f}%), hold-buffer "
+                  f"({MAX_HOLD_AREA:.0f}%) and {MAX_CLOCK_SLEW:.0f} ps clock transition targets, and adds its moved "
+                  f"cells (at most {MAX_MOVED:.0f}%); its {DATA_SLEW['b']:.0f} ps data transition is sign-off's")
+            needed = [odb, spef]
+            if self.level == "pdd_top":
+                needed += [os.path.join(stepping.lane_build, f"pdd_lane_{corner}.lib") for corner in CORNERS]
+            missing = [path for path in needed if not os.path.exists(path)]
+            for path in missing:
+                self.unmeasured("inputs", f"{path} does not exist")
+            if missing:
+                self.check_moved(os.path.join(stepping.folder(self.level), "eco.json"))
+                return self.verdict()
         if not os.path.exists(odb):
             self.unmeasured("database", f"{odb} does not exist")
             return self.verdict()
@@ -264,8 +342,8 @@ class Targets:
         sessions = {}
         stem = os.path.splitext(os.path.basename(odb))[0]
         for corner in CORNERS:
-            log = os.path.join(folder, f"targets_{self.level}_{stem}_{corner}.log")
-            sessions[corner] = Session(self.level, odb, corner, corner == CORNERS[0], spef, timeout, log)
+            log = os.path.join(folder, f"targets_{self.name}_{stem}_{corner}.log")
+            sessions[corner] = Session(self.level, odb, corner, corner == CORNERS[0], spef, timeout, log, stepping)
         first = sessions[CORNERS[0]]
         for corner, session in sessions.items():
             if session.error:
@@ -282,11 +360,19 @@ class Targets:
             checks.append(("channels", ["lanes", "channel"],
                            lambda: self.check_channels(measured["lanes"][0], measured["channel"])))
         checks.append(("pins", ["done"], lambda: self.check_pins(first.lines)))
+        for kind in ("data", "clock"):
+            checks.append((f"{kind}-transition", [f"transition_{kind}"],
+                           lambda kind=kind: self.check_transition(kind, measured[f"transition_{kind}"][0],
+                                                                   first.lines, spef)))
         for item, needs, check in checks:
             if all(need in measured for need in needs):
                 check()
             else:
                 self.unmeasured(item, "its figures are missing from the openroad log")
+
+        # Judge the moves of the ECO
+        if stepping.name == "b":
+            self.check_moved(os.path.join(stepping.folder(self.level), "eco.json"))
 
         # Report the port registers' clock arrivals
         for corner, session in sessions.items():
@@ -296,20 +382,25 @@ class Targets:
 
     def verdict(self):
         word = "FAIL" if self.failures else ("OPEN" if self.opened else "PASS")
-        print(f"TARGETS {word} {self.level}: {self.failures} failed, {len(self.opened)} pending")
+        print(f"TARGETS {word} {self.name}: {self.failures} failed, {len(self.opened)} pending")
         return 1 if self.failures else 0
 
 
 def main():
     parser = argparse.ArgumentParser(description="Check the targets that sign-off does not measure")
     parser.add_argument("level", choices=sorted(UTILIZATION))
+    parser.add_argument("--stepping", choices=["a", "b"], default="a",
+                        help="b reads the level's B folder, its final.spef and B's constraints")
     parser.add_argument("--odb", help="database, by default the level's final.odb")
-    parser.add_argument("--spef", help="parasitics; without it they are estimated from the placement")
+    parser.add_argument("--spef", help="parasitics, by default the level's final.spef with its final.odb; without it they are estimated from the placement")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each openroad session")
     arguments = parser.parse_args()
-    odb = os.path.abspath(arguments.odb or os.path.join(BUILD, arguments.level, "final.odb"))
-    spef = os.path.abspath(arguments.spef) if arguments.spef else None
-    return Targets(arguments.level).run(odb, spef, arguments.timeout)
+    stepping = Stepping(arguments.stepping)
+    folder = stepping.folder(arguments.level)
+    odb = os.path.abspath(arguments.odb or os.path.join(folder, "final.odb"))
+    spef = arguments.spef or (os.path.join(folder, "final.spef") if not arguments.odb else None)
+    spef = os.path.abspath(spef) if spef else None
+    return Targets(arguments.level, stepping).run(odb, spef, arguments.timeout)
 
 
 if __name__ == "__main__":

@@ -197,7 +197,7 @@ if {$corner ne ""} {
 
   # Propagate the clock over extracted or estimated wires
   # Clock wires are charged at M5, as in the flow, since the tree is built there.
-  read_sdc $root_dir/flow/$level/func.sdc
+  read_sdc $::env(CHECK_SDC)
   set_propagated_clock [all_clocks]
   if {$::env(CHECK_SPEF) ne ""} {
     read_spef $::env(CHECK_SPEF)
@@ -282,6 +282,36 @@ if {$corner ne ""} {
   }
   set period [get_property [get_clocks core_clk] period]
   measured clock corner $corner period_ps $period tree_buffers $tree_buffers
+
+  # Count the pins over the transition limits, clock pins apart
+  # A clock pin is one that the timer traces into the clock network. Every other pin, ports and macro pins among
+  # them, counts as data.
+  if {$::env(CHECK_TRANSITION) ne ""} {
+    puts "measuring transitions at $corner"
+    lassign $::env(CHECK_TRANSITION) slew_limit(data) slew_limit(clock)
+    foreach kind {data clock} {
+      set slew_pins($kind) 0
+      set slew_worst($kind) 0.0
+      set slew_over($kind) {}
+    }
+    set port_pins [lmap port [get_ports *] {sta::get_port_pin $port}]
+    foreach pin [concat $port_pins [get_pins -hierarchical *]] {
+      set kind [expr {[sta::is_clock $pin] ? "clock" : "data"}]
+      set slew [get_property $pin slew_max]
+      incr slew_pins($kind)
+      set slew_worst($kind) [expr {max($slew_worst($kind), $slew)}]
+      if {$slew > $slew_limit($kind)} {
+        lappend slew_over($kind) [list $slew [get_full_name $pin]]
+      }
+    }
+    foreach kind {data clock} {
+      measured transition_$kind corner $corner limit_ps $slew_limit($kind) pins $slew_pins($kind) \
+        over [llength $slew_over($kind)] worst_ps $slew_worst($kind)
+      foreach entry [lrange [lsort -real -decreasing -index 0 $slew_over($kind)] 0 19] {
+        puts "slow $kind [format %.1f [lindex $entry 0]] [lindex $entry 1]"
+      }
+    }
+  }
 }
 
 puts "measurements done"

@@ -46,7 +46,8 @@ class Session(threading.Thread):
         environment = dict(os.environ, FLAT_MODE=self.mode, FLAT_CORNER=self.corner, FLAT_REPORT=self.report,
                            FLAT_TOP_NETLIST=settings.top_netlist, FLAT_LANE_NETLIST=settings.lane_netlist,
                            FLAT_TOP_SPEF=settings.top_spef or "", FLAT_LANE_SPEF=settings.lane_spef or "",
-                           FLAT_CLOCKS=settings.clocks, FLAT_SDC=self.sdc)
+                           FLAT_CLOCKS=settings.clocks, FLAT_SDC=self.sdc,
+                           FLAT_CONSTRAINTS=settings.constraints[self.mode])
         script = os.path.join(ROOT, "scripts", "flat_timing.tcl")
         options = ["-no_init", "-no_splash", "-threads", str(settings.threads), "-exit", script]
         say(f"[{self.label}] started, log {self.log}")
@@ -159,6 +160,8 @@ class Session(threading.Thread):
 
 def main():
     parser = argparse.ArgumentParser(description="Time the block flat, with every lane instance as gates")
+    parser.add_argument("--stepping", choices=["a", "b"], default="a",
+                        help="b reads both levels' B folders and B's constraints")
     parser.add_argument("--stage", default="final", help="netlist and SPEF name under build/LEVEL (final, placed)")
     parser.add_argument("--top-netlist")
     parser.add_argument("--lane-netlist")
@@ -172,7 +175,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=2, help="sta sessions at once")
     parser.add_argument("--threads", type=int, default=2, help="threads of each sta session")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each session")
-    parser.add_argument("--out", default=os.path.join(BUILD, "checks", "flat"))
+    parser.add_argument("--out", help="report folder (default build/checks/flat, flat_b for stepping B)")
     parser.add_argument("--top-db", help="top database for the port budgets (default the stage's)")
     parser.add_argument("--lane-views", help="folder of the lane's timing views (default the lane's build folder)")
     parser.add_argument("--sta", default="sta")
@@ -180,11 +183,15 @@ def main():
     settings = parser.parse_args()
 
     # Name the inputs
-    level_file = lambda level, suffix: os.path.join(BUILD, level, f"{settings.stage}.{suffix}")
+    stepping_suffix = "" if settings.stepping == "a" else "_" + settings.stepping
+    level_file = lambda level, suffix: os.path.join(BUILD, level + stepping_suffix, f"{settings.stage}.{suffix}")
     settings.top_netlist = os.path.abspath(settings.top_netlist or level_file("pdd_top", "v"))
     settings.lane_netlist = os.path.abspath(settings.lane_netlist or level_file("pdd_lane", "v"))
     settings.top_db = os.path.abspath(settings.top_db or level_file("pdd_top", "odb"))
-    settings.lane_views = os.path.abspath(settings.lane_views or os.path.join(BUILD, "pdd_lane"))
+    settings.lane_views = os.path.abspath(settings.lane_views or os.path.join(BUILD, "pdd_lane" + stepping_suffix))
+    settings.constraints = {mode: os.path.join(ROOT, "flow", "pdd_top", f"{mode}{stepping_suffix}.sdc")
+                            for mode in MODES}
+    settings.out = os.path.abspath(settings.out or os.path.join(BUILD, "checks", "flat" + stepping_suffix))
     if settings.no_spef:
         settings.top_spef = settings.lane_spef = None
     else:
@@ -196,6 +203,8 @@ def main():
         return 1
     os.makedirs(settings.out, exist_ok=True)
 
+    print(f"stepping {settings.stepping.upper()}, constraints "
+          f"{', '.join(os.path.relpath(settings.constraints[mode], ROOT) for mode in settings.modes)}")
     print(f"top netlist {settings.top_netlist}")
     print(f"lane netlist {settings.lane_netlist}")
     if settings.no_spef:
@@ -206,8 +215,9 @@ def main():
     print(f"clocks {settings.clocks}; memories by their typical view, derated by the SDC")
     print(f"port budgets resolved on {settings.top_db} with the lane views in {settings.lane_views}")
     views = [os.path.join(settings.lane_views, f"pdd_lane_{corner}.lib") for corner in settings.corners]
+    sdcs = [settings.constraints[mode] for mode in settings.modes]
     missing = [path for path in [settings.top_netlist, settings.lane_netlist, settings.top_spef, settings.lane_spef,
-                                 settings.top_db] + views
+                                 settings.top_db] + views + sdcs
                if path and not os.path.exists(path)]
     if missing:
         for path in missing:

@@ -84,7 +84,7 @@ if {[info exists ::env(FLAT_REFERENCE)]} {
     if {$propagated} {
       set ::clock_tree_built 1
     }
-    read_sdc $root_dir/flow/pdd_top/$mode.sdc
+    read_sdc $::env(FLAT_CONSTRAINTS)
     foreach name [array names ::clock_arrival::chosen] {
       puts "port budgets from [lindex [split $name ,] 1]"
     }

@@ -18,7 +18,7 @@ sys.dont_write_bytecode = True
 import netlist  # noqa: E402
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
-BUILD = ROOT / "build" / "scan"
+BUILD = pathlib.Path(os.environ.get("BUILD", ROOT / "build"))
 LIBERTY = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lib" / "NLDM"
 MEMORIES = [ROOT / "tb" / "models" / "fakeram_256x128.sv", ROOT / "tb" / "models" / "fakeram_256x64.sv"]
 CHAINS = {"pdd_lane": 4, "pdd_top": 20}
@@ -223,6 +223,8 @@ def break_chain(path, chain, copy):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", choices=sorted(CHAINS), required=True)
+    parser.add_argument("--stepping", choices=["a", "b"], default="a",
+                        help="b shifts through the netlists of the B folders")
     parser.add_argument("--netlist", type=pathlib.Path, help="gate netlist of the level (default final.v)")
     parser.add_argument("--lane-netlist", type=pathlib.Path, help="lane netlist for the top (default final.v)")
     parser.add_argument("--break", dest="broken", action="store_true",
@@ -232,14 +234,15 @@ def main():
     args = parser.parse_args()
 
     level = args.level
-    level_netlist = (args.netlist or ROOT / "build" / level / "final.v").resolve()
+    stepping_suffix = "" if args.stepping == "a" else "_" + args.stepping
+    level_netlist = (args.netlist or BUILD / (level + stepping_suffix) / "final.v").resolve()
     sources = [level_netlist]
     if level == "pdd_top":
-        sources.append((args.lane_netlist or ROOT / "build" / "pdd_lane" / "final.v").resolve())
+        sources.append((args.lane_netlist or BUILD / ("pdd_lane" + stepping_suffix) / "final.v").resolve())
     originals = [str(path) for path in sources]
-    work = BUILD / (level + ("_break" if args.broken else ""))
+    work = BUILD / "scan" / (level + stepping_suffix + ("_break" if args.broken else ""))
     work.mkdir(parents=True, exist_ok=True)
-    say(f"scan shift simulation of {level} in {work}")
+    say(f"scan shift simulation of {level}, stepping {args.stepping.upper()}, in {work}")
 
     # Work on copies, because the flow can rewrite a netlist during a run
     names = [level, "pdd_lane"]
@@ -288,6 +291,25 @@ def main():
             problems.append(f"chain {bit} does not run through u_lane{bit // 4} alone")
         if not chain.flops:
             problems.append(f"chain {bit} holds no flops")
+
+    # Count the repeaters in front of scan inputs, where a hold fix puts its delay cells
+    for name, module in modules.items():
+        drivers = {}
+        for instance in module.instances:
+            if netlist.REPEATER.match(instance.cell) and instance.cell != netlist.ASSIGN:
+                for net in instance.pins.get("Y", []):
+                    drivers[net] = instance
+        found = {}
+        for instance in module.instances:
+            if not netlist.is_scan_flop(instance.cell) or "SI" not in instance.pins:
+                continue
+            net = instance.pins["SI"][0]
+            while net in drivers and drivers[net].name not in found:
+                found[drivers[net].name] = drivers[net].cell.split("_")[0]
+                net = drivers[net].pins["A"][0]
+        kinds = sorted(set(found.values()))
+        say(f"{name}: {len(found)} repeaters in front of scan inputs"
+            + "".join(f", {list(found.values()).count(kind)} {kind}" for kind in kinds))
 
     # Every flop on a chain
     total = sum(1 for instance in top.instances if netlist.is_scan_flop(instance.cell))
@@ -398,7 +420,8 @@ def main():
 
     # Verdict
     elapsed = time.time() - start_time
-    summary = (f"{level}: {len(chains)} chains, lengths {min(len(chain.flops) for chain in chains)} to {longest}, "
+    shortest = min(len(chain.flops) for chain in chains)
+    summary = (f"{level}{stepping_suffix}: {len(chains)} chains, lengths {shortest} to {longest}, "
                f"{len(failed)} failed, build {build_time:.0f} s, simulation {simulation_time:.0f} s, "
                f"total {elapsed:.0f} s")
     (work / "result.txt").write_text(" ".join(originals) + "\n" + "".join(lines)

@@ -73,6 +73,7 @@ The project needs these tools on the PATH: `signoff` (the sign-off command, whic
 It took 20.6 minutes with 6 threads, the syntheses reused (`runs/closure-ci-time.rst`); CI runs it with 12 threads, and `.ci/run` on a clean clone of `808653a` passed in about 30 minutes beside a sign-off run.
 
 `make -k -j2 signoff THREADS=7` builds both levels from the checkout to GDS (`make layout`) and runs `signoff` at each level in both modes, the scan shift simulation through every chain (`tests/scan`), flat timing across the hierarchy (`scripts/flat_timing.py`), the targets that `signoff` does not measure (`scripts/check_targets.py`) and the four-state run.
+It also builds stepping B from stepping A's databases (`make layout-b`, beside the top's checks) and runs the same checks on it with B's configurations and constraints (`make signoff-b`). The four-state run serves both steppings.
 The lane's layout, which nothing else runs beside but the short four-state run, takes `LANE_THREADS` (twice `THREADS`); after it the lane's sign-off, scan and target checks run beside the top's layout, so that no more than 14 threads are busy.
 The clean build at `df1ec4f` took about 1 hour 10 minutes from a clean checkout to the lane's routed database, 50 minutes more to the lane's GDS (its post-route repair run again after the machine's memory limit stopped it) and 1 hour 20 minutes from there to the top's GDS; the top's sign-off takes about an hour, most of it in drc.
 Keep scratch runs beside it small: the lane's post-route repair at 14 threads needs about 20 GB.
