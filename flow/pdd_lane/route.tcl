@@ -37,5 +37,12 @@ set touchup_slew_margin 10
 set touchup_clock_slew_ps 64
 set touchup_clock_buffer BUFx4_ASAP7_75t_R
 
+# Touch-up split step
+# Clock-net pins still over 58 ps at SS move to a buffer halfway along their net: the tree stage aims at 55 ps on
+# placement estimates, and 9 pins read 60 to 65 ps at global route. Data pins split only over the limit itself.
+set touchup_split_slew_ps 120
+set touchup_split_clock_slew_ps 58
+set touchup_split_buffer BUFx4_ASAP7_75t_R
+
 # Blocks' port edges kept free of wires (none inside the lane)
 set block_edge_keepouts {}
