@@ -5,18 +5,18 @@ import argparse
 import csv
 import os
 import re
-import subprocess
 import sys
-import threading
 import time
 
-ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-BUILD = os.environ.get("BUILD", os.path.join(ROOT, "build"))
+# Keep compiled modules out of the checkout
+sys.dont_write_bytecode = True
+
+import tool_session  # noqa: E402
+from tool_session import BUILD, ROOT, say  # noqa: E402
+
 CORNERS = ["SS", "TT", "FF"]
 QUANTITIES = ["setup", "hold", "late", "early"]
 PERIOD_PS = 1066.6
-PHYSICAL_CELLS = re.compile(r"(TAPCELL|FILLER|DECAP)")
-print_lock = threading.Lock()
 
 CONTEXT = """# Context of the abstract accuracy check
 
@@ -48,11 +48,6 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells -quiet */fakeram_*]
 """
 
 STATES = ("connected", "constant", "unconnected")
-
-
-def say(text):
-    with print_lock:
-        print(text, flush=True)
 
 
 def write_wrapper(view, level, path):
@@ -100,24 +95,18 @@ def write_wrapper(view, level, path):
     return len(ports)
 
 
-class Session(threading.Thread):
+class Session(tool_session.Session):
     """One side at one corner: the level flat with its parasitics, or its abstract alone"""
 
+    finish_lines = ("accuracy session done",)
+    progress = re.compile(r"(cells|lane instances|clocks|ports timed)")
+
     def __init__(self, side, corner, settings):
-        super().__init__()
-        self.side = side
-        self.corner = corner
-        self.settings = settings
-        self.label = f"{settings.level} {corner} {side}"
         stem = os.path.join(settings.out, f"{settings.level}_{corner}_{side}")
-        self.log = stem + ".log"
-        self.report = stem + ".rpt"
+        super().__init__(f"{settings.level} {corner} {side}", stem, corner, settings)
+        self.side = side
         self.wrapper = stem + ".v"
         self.ports = {}
-        self.problems = []
-        self.notes = []
-        self.finished = False
-        self.phase = "start"
         self.annotation = None
 
     def run(self):
@@ -142,50 +131,18 @@ class Session(threading.Thread):
         command = [settings.sta, "-no_init", "-no_splash", "-threads", str(settings.threads), "-exit", script]
         say(f"[{self.label}] started, log {self.log}")
         start = time.time()
-        try:
-            process = subprocess.Popen(command, env=environment, stdout=subprocess.PIPE,
-                                       stderr=subprocess.STDOUT, text=True)
-        except OSError as problem:
-            self.problems.append(f"sta did not start: {problem}")
-            return
-        timer = threading.Timer(settings.timeout, process.kill)
-        timer.start()
         with open(self.log, "w") as output:
-            for line in process.stdout:
-                output.write(line)
-                self.take(line.rstrip("\n"))
-        process.wait()
-        timer.cancel()
-        if time.time() - start >= settings.timeout:
-            self.problems.append(f"timed out after {settings.timeout} s in phase {self.phase}")
-        elif process.returncode != 0:
-            self.problems.append(f"sta exited with {process.returncode} in phase {self.phase}")
+            if not self.execute("sta", command, environment, output, start, settings.timeout):
+                return
         if not self.finished and not self.problems:
             self.problems.append(f"sta stopped in phase {self.phase}")
         say(f"[{self.label}] ended after {(time.time() - start) / 60:.1f} min, {len(self.ports)} ports")
 
-    def take(self, line):
-        words = line.split()
-        if not words:
-            return
-        if words[0] == "phase":
-            self.phase = words[1]
-        elif words[0] == "port":
+    def take_figures(self, line, words):
+        if words[0] == "port":
             self.take_port(line, words)
-        elif words[0] == "failed":
-            self.problems.append(f"read error in {line[7:]}")
         elif words[0] == "annotation":
             self.annotation = dict(zip(words[1::2], (int(word) for word in words[2::2])))
-        elif line == "accuracy session done":
-            self.finished = True
-        elif re.match(r"(cells|lane instances|clocks|ports timed)", line):
-            say(f"[{self.label}] {line}")
-        elif re.match(r"(Warning|Error)", line):
-            black_box = re.search(r"module (\S+) not found", line)
-            if black_box and PHYSICAL_CELLS.match(black_box.group(1)):
-                self.notes.append(f"{black_box.group(1)} has no timing view and stays a black box")
-            else:
-                self.problems.append(f"{self.phase}: {line}")
 
     def take_port(self, line, words):
         """One port line: port NAME DIRECTION STATE KEY VALUE KEY VALUE"""
@@ -366,14 +323,7 @@ def main():
     # Time both sides of every corner
     sessions = {(corner, side): Session(side, corner, settings) for corner in settings.corners
                 for side in ("flat", "abstract")}
-    running = []
-    for session in sessions.values():
-        while len([thread for thread in running if thread.is_alive()]) >= settings.jobs:
-            time.sleep(2)
-        session.start()
-        running.append(session)
-    for session in sessions.values():
-        session.join()
+    tool_session.run_sessions(list(sessions.values()), settings.jobs)
 
     # Compare port by port
     passed = True

@@ -3,33 +3,14 @@
 set side $::env(ACCURACY_SIDE)
 set level $::env(ACCURACY_LEVEL)
 set corner $::env(ACCURACY_CORNER)
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+source [file dirname [info script]]/tool_session.tcl
 suppress_msg 1212
-
-proc phase {name} {
-  puts "phase $name"
-  flush stdout
-}
-
-proc stop {name message} {
-  puts "failed $name: [string map {\n { }} $message]"
-  exit 1
-}
 
 # Read the cell libraries of one corner, and the abstract on its side
 # The memories have a typical view only, which the context derates by 10%.
 phase liberty
 if {[catch {
-  foreach vt {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-      set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
-      read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib.gz
-    }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-  }
-  foreach memory {fakeram_256x128 fakeram_256x64} {
-    read_liberty $lib_dir/$memory.lib
-  }
+  read_corner_libraries $corner
   if {$side eq "abstract"} {
     read_liberty $::env(ACCURACY_VIEW)
   }
@@ -63,17 +44,10 @@ if {$side eq "flat" && $level eq "pdd_top"} {
   }
 }
 
-# Annotate the extracted parasitics, the lane's once for each lane instance
+# Annotate the extracted parasitics
 if {$side eq "flat"} {
   phase parasitics
-  if {[catch {
-    read_spef $::env(ACCURACY_SPEF)
-    foreach lane $lanes {
-      read_spef -path $lane $::env(ACCURACY_LANE_SPEF)
-    }
-  } message]} {
-    stop parasitics $message
-  }
+  read_parasitics $::env(ACCURACY_SPEF) $lanes $::env(ACCURACY_LANE_SPEF)
 }
 
 # Read the context constraints
@@ -84,41 +58,9 @@ if {[catch {read_sdc $::env(ACCURACY_SDC)} message]} {
 puts "clocks: [lmap clock [all_clocks] {get_name $clock}]"
 
 # Count the loaded nets without parasitics
-# A driver whose net has no load needs none, so only loaded nets count, partly annotated ones among them.
 if {$side eq "flat"} {
   phase annotation
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set text [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers} $text -> whole]
-      || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
-    stop annotation "no annotation summary"
-  }
-  set loaded 0
-  set section ""
-  foreach line [split $text \n] {
-    if {[regexp {^Found \d+ (partially )?unannotated} $line -> partly]} {
-      set section [expr {$partly ne "" ? "partial" : "whole"}]
-      continue
-    }
-    set name [string trim $line]
-    if {$name eq "" || [string match "  *" $line]} continue
-    if {$section eq "partial"} {
-      incr loaded
-      continue
-    }
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL"} {
-      incr loaded
-      continue
-    }
-    foreach other [get_fanout -from $pin -pin_levels 1 -flat] {
-      if {$other ne $pin} {
-        incr loaded
-        break
-      }
-    }
-  }
+  lassign [count_unannotated] loaded whole partial
   puts "annotation unannotated_loaded $loaded unannotated $whole partial $partial"
 }
 

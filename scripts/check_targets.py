@@ -5,11 +5,13 @@ import argparse
 import json
 import os
 import re
-import subprocess
 import sys
+import time
 
-ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-BUILD = os.environ.get("BUILD", os.path.join(ROOT, "build"))
+# Keep compiled modules out of the checkout
+sys.dont_write_bytecode = True
+
+from tool_session import BUILD, ROOT, stream  # noqa: E402
 
 # Limits
 UTILIZATION = {"pdd_lane": 52.0, "pdd_top": 54.0}
@@ -76,23 +78,17 @@ class Session:
                    os.path.join(ROOT, "scripts", "check_targets.tcl")]
         print(f"running openroad on {odb} at {corner}, log {log}", flush=True)
         self.error = None
+        start = time.time()
         try:
             with open(log, "w") as output:
-                process = subprocess.Popen(command, env=environment, stdout=subprocess.PIPE,
-                                           stderr=subprocess.STDOUT, text=True)
-                try:
-                    for line in process.stdout:
-                        output.write(line)
-                        self.take(line.rstrip("\n"))
-                    process.wait(timeout=timeout)
-                except subprocess.TimeoutExpired:
-                    process.kill()
-                    self.error = f"timed out after {timeout} s"
+                status = stream(command, output, self.take, timeout, environment)
         except OSError as problem:
             self.error = str(problem)
             return
-        if self.error is None and process.returncode != 0:
-            self.error = f"openroad exited with {process.returncode}"
+        if time.time() - start >= timeout:
+            self.error = f"timed out after {timeout} s"
+        elif status != 0:
+            self.error = f"openroad exited with {status}"
         if self.error is None and "done" not in self.measured:
             self.error = "openroad stopped before its last measurement"
 

@@ -5,6 +5,7 @@ set level $::env(CHECK_LEVEL)
 set corner $::env(CHECK_CORNER)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 source $platform_dir/liberty_suppressions.tcl
+source $root_dir/scripts/tool_session.tcl
 
 # Open the database
 read_db $::env(CHECK_ODB)
@@ -175,17 +176,7 @@ if {$::env(CHECK_GEOMETRY)} {
 # Read the timing views of one corner
 if {$corner ne ""} {
   puts "reading $corner timing views"
-  set lib_dir $platform_dir/lib/NLDM
-  foreach vt {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-      set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
-      read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib.gz
-    }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-  }
-  foreach memory {fakeram_256x128 fakeram_256x64} {
-    read_liberty $lib_dir/$memory.lib
-  }
+  read_corner_libraries $corner
   if {$level eq "pdd_top"} {
     set lane_lib $::env(CHECK_LANE_BUILD)/pdd_lane_$corner.lib
     if {[file exists $lane_lib]} {

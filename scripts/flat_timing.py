@@ -4,42 +4,33 @@
 import argparse
 import os
 import re
-import subprocess
 import sys
-import threading
 import time
 
-ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-BUILD = os.environ.get("BUILD", os.path.join(ROOT, "build"))
+# Keep compiled modules out of the checkout
+sys.dont_write_bytecode = True
+
+import tool_session  # noqa: E402
+from tool_session import BUILD, ROOT, say  # noqa: E402
+
 MODES = ["func", "shift"]
 CORNERS = ["SS", "FF"]
-PHYSICAL_CELLS = re.compile(r"(TAPCELL|FILLER|DECAP)")
-print_lock = threading.Lock()
 
 
-def say(text):
-    with print_lock:
-        print(text, flush=True)
-
-
-class Session(threading.Thread):
+class Session(tool_session.Session):
     """One mode at one corner: the port budgets on the top with the lane views, then sta flat"""
 
+    finish_lines = ("flat timing done", "reference written")
+    progress = re.compile(r"(lane instances|cells|clocks|no parasitics|port budgets)")
+    announce_phases = True
+    report_exit_after_stop = False
+
     def __init__(self, mode, corner, settings):
-        super().__init__()
-        self.mode = mode
-        self.corner = corner
-        self.settings = settings
-        self.label = f"{mode} {corner}"
         stem = os.path.join(settings.out, f"{mode}_{corner}")
-        self.log = stem + ".log"
-        self.report = stem + ".rpt"
+        super().__init__(f"{mode} {corner}", stem, corner, settings)
+        self.mode = mode
         self.sdc = stem + ".sdc"
         self.results = {}
-        self.problems = []
-        self.notes = []
-        self.finished = False
-        self.phase = "start"
 
     def run(self):
         settings = self.settings
@@ -56,59 +47,23 @@ class Session(threading.Thread):
             # Resolve the port budgets on the top with the lane views, then time it flat
             reference = dict(environment, FLAT_REFERENCE=self.sdc, FLAT_TOP_DB=settings.top_db,
                              FLAT_LANE_VIEW=os.path.join(settings.lane_views, f"pdd_lane_{self.corner}.lib"))
-            if self.execute("openroad", [settings.openroad] + options, reference, output, start):
+            self.execute("openroad", [settings.openroad] + options, reference, output, start, settings.timeout)
+            if self.finished and not self.problems:
                 self.finished = False
-                self.execute("sta", [settings.sta] + options, environment, output, start)
+                self.execute("sta", [settings.sta] + options, environment, output, start, settings.timeout)
         minutes = (time.time() - start) / 60
         if not self.finished and not self.problems:
             self.problems.append(f"sta stopped in phase {self.phase}")
         say(f"[{self.label}] ended after {minutes:.1f} min")
 
-    def execute(self, tool, command, environment, output, start):
-        """Run one tool session into the log; returns True when it finished"""
-        settings = self.settings
-        try:
-            process = subprocess.Popen(command, env=environment, stdout=subprocess.PIPE,
-                                       stderr=subprocess.STDOUT, text=True)
-        except OSError as problem:
-            self.problems.append(f"{tool} did not start: {problem}")
-            return False
-        timer = threading.Timer(max(1, settings.timeout - (time.time() - start)), process.kill)
-        timer.start()
-        for line in process.stdout:
-            output.write(line)
-            self.take(line.rstrip("\n"))
-        process.wait()
-        timer.cancel()
-        if time.time() - start >= settings.timeout:
-            self.problems.append(f"timed out after {settings.timeout} s in phase {self.phase}")
-        elif process.returncode != 0 and not any(text.startswith("read") for text in self.problems):
-            self.problems.append(f"{tool} exited with {process.returncode} in phase {self.phase}")
-        return self.finished and not self.problems
-
-    def take(self, line):
-        words = line.split()
-        if not words:
-            return
-        if words[0] == "phase":
-            self.phase = words[1]
-            say(f"[{self.label}] {self.phase}")
-        elif words[0] == "result":
+    def take_figures(self, line, words):
+        if words[0] == "result":
             self.results.update(dict(zip(words[1::2], words[2::2])))
-        elif words[0] == "failed":
-            self.problems.append(f"read error in {line[7:]}")
-        elif line in ("flat timing done", "reference written"):
-            self.finished = True
-        elif re.match(r"(lane instances|cells|clocks|no parasitics|port budgets)", line):
-            say(f"[{self.label}] {line}")
-        elif re.match(r"(Warning|Error)", line):
-            black_box = re.search(r"module (\S+) not found", line)
-            if black_box and PHYSICAL_CELLS.match(black_box.group(1)):
-                self.notes.append(f"{black_box.group(1)} has no timing view and stays a black box")
-            elif self.phase == "constraints":
-                self.problems.append(f"constraint not applied flat: {line}")
-            else:
-                self.problems.append(f"{self.phase}: {line}")
+
+    def describe(self, line):
+        if self.phase == "constraints":
+            return f"constraint not applied flat: {line}"
+        return super().describe(line)
 
     def judge(self, estimate):
         """One result line; returns True when the session passed"""
@@ -227,14 +182,7 @@ def main():
 
     # Run one session for each mode and corner
     sessions = [Session(mode, corner, settings) for mode in settings.modes for corner in settings.corners]
-    running = []
-    for session in sessions:
-        while len([thread for thread in running if thread.is_alive()]) >= settings.jobs:
-            time.sleep(2)
-        session.start()
-        running.append(session)
-    for session in sessions:
-        session.join()
+    tool_session.run_sessions(sessions, settings.jobs)
 
     # Judge
     passed = all([session.judge(settings.no_spef) for session in sessions])

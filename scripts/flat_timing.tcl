@@ -4,24 +4,14 @@ set root_dir [file normalize [file dirname [info script]]/..]
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set report $::env(FLAT_REPORT)
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+source $root_dir/scripts/tool_session.tcl
 suppress_msg 1212
-
-proc phase {name} {
-  puts "phase $name"
-  flush stdout
-}
-
-proc stop {name message} {
-  puts "failed $name: [string map {\n { }} $message]"
-  exit 1
-}
 
 # Write a copy of a register library whose clock gates pass the clock whatever their enables
 # The kit's clock gates pass the clock only when ENA or SE is 1, and OpenSTA then passes no edge at all once SE is
 # held at 1, as in shift mode, which leaves every gated register untimed. Sign-off drops that condition from the
 # clock arcs, so the copy does the same: a condition line right after a combinational timing type goes.
-proc gate_library {source target} {
+proc gate_library {source vt} {
   set file [open $source]
   set lines [split [read $file] \n]
   close $file
@@ -41,30 +31,18 @@ proc gate_library {source target} {
   if {$dropped == 0} {
     error "found no clock gate arc with an enable condition in $source"
   }
+  set target ${::report}_SEQ_$vt.lib
   set file [open $target w]
   puts -nonewline $file [join $kept \n]
   close $file
-  return $dropped
+  puts "clock gate arcs without an enable condition in $target: $dropped"
+  return $target
 }
 
 # Read the cell libraries of one corner
 # The memories have a typical view only, which the SDC derates by 10%.
 phase liberty
-if {[catch {
-  foreach vt {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-      set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
-      read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib.gz
-    }
-    set gated ${report}_SEQ_$vt.lib
-    set dropped [gate_library $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib $gated]
-    puts "clock gate arcs without an enable condition in $gated: $dropped"
-    read_liberty $gated
-  }
-  foreach memory {fakeram_256x128 fakeram_256x64} {
-    read_liberty $lib_dir/$memory.lib
-  }
-} message]} {
+if {[catch {read_corner_libraries $corner gate_library} message]} {
   stop liberty $message
 }
 
@@ -117,14 +95,7 @@ if {[llength $lanes] != 4} {
 # Annotate each level's parasitics
 phase parasitics
 if {$::env(FLAT_TOP_SPEF) ne ""} {
-  if {[catch {
-    read_spef $::env(FLAT_TOP_SPEF)
-    foreach lane $lanes {
-      read_spef -path $lane $::env(FLAT_LANE_SPEF)
-    }
-  } message]} {
-    stop parasitics $message
-  }
+  read_parasitics $::env(FLAT_TOP_SPEF) $lanes $::env(FLAT_LANE_SPEF)
 } else {
   puts "no parasitics read, so wires count as pin loads only"
 }
@@ -170,55 +141,12 @@ regexp {There (?:is|are) (\d+) unconstrained} $text -> unconstrained
 puts "result unclocked $unclocked unconstrained $unconstrained"
 
 # Count the nets without parasitics
-# A driver whose net has no load needs none, so only loaded nets count, partly annotated ones among them.
 if {$::env(FLAT_TOP_SPEF) ne ""} {
   phase annotation
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set text [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers} $text -> whole]
-      || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
-    stop annotation "no annotation summary"
-  }
+  lassign [count_unannotated] loaded whole partial listing
   set file [open $report.annotation w]
-  set loaded 0
-  set section ""
-  foreach line [split $text \n] {
-    if {[regexp {^Found \d+ (partially )?unannotated} $line -> partly]} {
-      set section [expr {$partly ne "" ? "partial" : "whole"}]
-      continue
-    }
-    set name [string trim $line]
-    if {$name eq ""} continue
-
-    # Take a partly annotated driver as loaded, and skip the load pins listed under it
-    if {$section eq "partial"} {
-      if {[string match "  *" $line]} {
-        puts $file "  $name has no parasitics"
-      } else {
-        incr loaded
-        puts $file "$name is partly annotated"
-      }
-      continue
-    }
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL"} {
-      incr loaded
-      puts $file "$name (not found, counted as loaded)"
-      continue
-    }
-    set loads 0
-    foreach other [get_fanout -from $pin -pin_levels 1 -flat] {
-      if {$other ne $pin} {
-        incr loads
-      }
-    }
-    if {$loads} {
-      incr loaded
-      puts $file "$name drives $loads pins"
-    } else {
-      puts $file "$name drives nothing"
-    }
+  foreach line $listing {
+    puts $file $line
   }
   close $file
   puts "result unannotated $loaded unloaded [expr {$whole + $partial - $loaded}] partially_annotated $partial"

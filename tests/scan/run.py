@@ -7,17 +7,18 @@ import pathlib
 import random
 import re
 import shutil
-import subprocess
 import sys
-import threading
 import time
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
 
 # Keep compiled modules out of the checkout
 sys.dont_write_bytecode = True
+sys.path.insert(0, str(ROOT / "scripts"))
 
 import netlist  # noqa: E402
+from tool_session import stream  # noqa: E402
 
-ROOT = pathlib.Path(__file__).resolve().parents[2]
 BUILD = pathlib.Path(os.environ.get("BUILD", ROOT / "build"))
 LIBERTY = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lib" / "NLDM"
 MEMORIES = [ROOT / "tb" / "models" / "fakeram_256x128.sv", ROOT / "tb" / "models" / "fakeram_256x64.sv"]
@@ -42,27 +43,22 @@ def fail(text):
 def run(command, log, limit, cwd=None, echo=None):
     say("+ " + " ".join(str(part) for part in command))
     begin = time.time()
+
+    def take(line):
+        if echo and echo(line):
+            say("  " + line.rstrip())
+
     with open(log, "w") as handle:
         try:
-            process = subprocess.Popen(command, cwd=cwd, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+            status = stream(command, handle, take, limit, folder=cwd)
         except OSError as error:
             say(f"cannot start {command[0]}: {error}")
             return -1, 0.0
-        watchdog = threading.Timer(limit, process.kill)
-        watchdog.start()
-        try:
-            for line in process.stdout:
-                handle.write(line)
-                if echo and echo(line):
-                    say("  " + line.rstrip())
-        finally:
-            process.wait()
-            watchdog.cancel()
     elapsed = time.time() - begin
     if elapsed >= limit:
         say(f"time limit of {limit} s reached")
         return -1, elapsed
-    return process.returncode, elapsed
+    return status, elapsed
 
 
 def tail(log, count=30):
