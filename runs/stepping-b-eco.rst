@@ -37,6 +37,39 @@ Hold-buffer area                           3.66%                     3.86%
 480 cells were added (98 split buffers and 382 delay cells), 1,296 resized (634 of them SDFHx1 to SDFHx2) and 387 moved, 0.35% of the 112,003 placed cells.
 A first version that ran ``repair_design`` added 5,257 buffers and cost 64 ps of setup, and was dropped.
 
+Second trial, routed
+--------------------
+
+The same ECO ran once more at 4 threads on the same A lane (scratch, the fourth pass with its touch-up), with the step that routes again a net whose pin the router cannot reach.
+The route stopped twice with DRT-1231, each time on a pin of a net that the ECO had not touched, and the step took that net's wires off and routed again::
+
+   [ERROR DRT-1231] Pin u_post.row_record\[7\]\[3\]$_DFF_P_/SI does not have access point
+   ECO B: route stopped on u_post.row_record\[7\]\[3\]$_DFF_P_/SI, net net48977 routed again
+   [ERROR DRT-1231] Pin u_special.q1_begin_part\[0\]$_DFF_P_/D does not have access point
+   ECO B: route stopped on u_special.q1_begin_part\[0\]$_DFF_P_/D, net _002497_ routed again
+
+The third route ran all 64 passes but stayed at 809 violations from an early pass on (317 shorts, 206 end-of-line keep-outs, 122 cut spacings, 84 metal spacings).
+Many shorts name a register instance (8 markers on ``rec_data[29]$_DFF_P_``, 8 on ``u_core.u_array.g_chain[1].from_up[30]$_DFF_P_``).
+The ECO resized 634 registers from SDFHx1 to SDFHx2, and wires of nets outside the list routed again may cross their new pins; this was not traced marker by marker.
+Routing took 86 minutes.
+
+=========================================  ========================  ========================
+Lane, routed on the ECO's extraction       A with B's constraints    after the ECO
+=========================================  ========================  ========================
+Setup WNS / TNS at SS                      +0.34 ps / 0              +0.14 ps / 0
+Hold WNS SS / FF (10 ps uncertainty)       +9.59 / +3.75 ps          +16.61 / +4.67 ps
+Data nets over 80 ps at SS (worst)         1,392 (119.0 ps)          90 (106.2 ps)
+Clock-tree pins over 80 ps (worst)         27 (116.5 ps)             27 (116.6 ps)
+Route violations                           0                         809
+Cells moved                                                          387 (0.35%)
+=========================================  ========================  ========================
+
+The routed wires lengthened the repaired nets: 11 nets over 80 ps on placement estimates became 90 once extracted.
+``check_targets.py --stepping b`` on this database failed on 358 data pins over 80 ps and on 167 clock pins over 60 ps at SS; moved cells, utilization, SLVT and hold buffers passed, and the scan shift through its 4 chains passed.
+The clock pins are those of stepping A's tree, which ``runs/closure-clock-nets.rst`` takes up in A itself, so this trial's A is not the one that B will start from.
+
+For the next ECO run: take the wires off every net whose shapes cross a new, resized or moved cell, not only the nets on its pins; aim the transition repair inside 80 ps by the margin that routing adds (about 25 ps here); and route in a fresh session after a DRT-1231 stop, as the aborted route leaves its state behind.
+
 What failed or is open
 ----------------------
 

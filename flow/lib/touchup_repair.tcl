@@ -54,7 +54,9 @@ proc gated_step {label command} {
   set masters [cell_masters]
   uplevel 1 $command
   lassign [setup_figures] wns tns
-  set kept [expr {$wns >= $wns_before - 0.5 && $tns >= $tns_before - 1.0}]
+  # TNS may move by a thousandth of itself: on the lane's new tree the hold step moved it by 5.4 of 6,519 ps and was
+  # taken back, and removing its buffers under the incremental route then stopped the touch-up (GRT-0703).
+  set kept [expr {$wns >= $wns_before - 0.5 && $tns >= $tns_before - max(1.0, 0.001 * abs($tns_before))}]
   puts [format "Touch-up step %s: WNS %.1f to %.1f ps, TNS %.1f to %.1f ps, %s" $label $wns_before $wns \
     $tns_before $tns [expr {$kept ? "kept" : "taken back"}]]
   if {!$kept} {
