@@ -82,7 +82,8 @@ Clocking
 
 The block has one clock domain on ``clk``.
 In mode ``func`` it is ``core_clk`` at 1.0666 ns, and in mode ``shift`` the tester drives ``scan_clk`` at 5.0 ns.
-The block's clock nets are held to 60 ps of transition, and the sign-off times ``clk`` with a BUFx2 driving it.
+The specification holds the block's clock nets to 60 ps of transition, and the sign-off times ``clk`` with a BUFx2 driving it.
+The clean build's trees met it at every register and memory clock pin but not inside the trees (up to 116 ps at TT on buffer inputs), and the tree is being rebuilt, so the arrivals below will change.
 
 The table gives the clock arrival from an ideal edge at the block's ``clk`` pin, without derates, as the earliest, mean and latest over each group of sinks, in ps.
 The lanes' own registers are reached through each lane's ``clk`` pin, so their arrival is the sum of the two lane rows.
@@ -203,11 +204,16 @@ The top's outputs from the lanes (``scan_out[4]`` to ``[15]``) leave up to 6.2 p
 The views of both levels are written that way, and at the lane a 14 ps edge at ``clk`` delays every register by about 5 ps at SS in flat timing, so allow for your clock edge at the block's pin as well.
 Every figure rests on the memories' typical-only timing model and is an estimate.
 
+Since the views are written without a driver on any input (a 20 ps transition instead), the lane's views laid out on the new clock tree came within 7.7 ps of flat timing at every port and corner, and passed the 10 ps bound (run record "Timing abstracts against flat timing", section on views written without the driver).
+Their difference is the same at every port, from the edge at ``clk``: they assume 20 ps there, and with an ideal edge flat timing reaches the registers about 7 ps sooner.
+The table above is of the clean build's views, whose check margins still held the driver's delay.
+
 What is not signed off
 ----------------------
 
 The block is not signed off yet, at either stepping.
-Each open miss is listed in ``signoff/pending`` with its figure, and the README's status table gives every target against its measured result and run.
+The README's status table gives every target against its measured result and run.
+The clock-net transition limit of 60 ps is not met inside the clean build's trees, which the project's target check shows and sign-off does not judge; the new tree meets it on all but two lane pins at SS (62.7 ps) and has not been signed off at the top.
 Stepping B's layouts, sign-off runs and hand-off views are not built yet.
 Its sign-off holds its data transitions to the 80 ps of its own constraints, while the locked limits that it shares with stepping A state 120 ps.
 Take the views of the latest ``make handoff`` as preliminary until the README reports SIGNOFF PASS at every level for the stepping that you use.

@@ -227,3 +227,23 @@ The table lists every run by stage reached.
      - 0
      - 0 (546 windows)
      - 267,161
+   * - lane, new clock tree (``closure-clock-nets``)
+     - flow of ``8fa718b`` (tree stage as at ``a127daf``)
+     - pdd_lane
+     - scratch layout from the clean build's placement, two touch-up rounds, full sign-off (SIGNOFF PASS), scan, targets (FAIL: 2 clock pins over 60 ps at SS), abstract accuracy (PASS)
+     - +0.0020
+     - 0
+     - +0.0074 (FF)
+     - 0
+     - 0
+     - 61,132
+   * - top trial, new clock tree (``closure-clock-nets``)
+     - flow of ``7d7f4ca`` with ``340ad30``'s touch-up
+     - pdd_top
+     - scratch layout from the clean build's placement with the clean build's lane views, two touch-up rounds, final; targets (FAIL: 30 clock pins over 60 ps at SS)
+     - -0.0036
+     - -0.0043
+     - +0.0070
+     - 0
+     - not run
+     - 267,161

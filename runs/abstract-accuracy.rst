@@ -173,3 +173,19 @@ The check arcs are scalar, so a slower edge at an input moves flat timing and no
 The comparison takes the worst path at each port and says nothing of paths behind it.
 The top's views come from this scratch run on the clean build's databases, not from a ``make handoff`` of a full build, and no sign-off was run on them.
 Every figure rests on the memories' typical-only timing model and is an estimate.
+
+Views written without the driver
+--------------------------------
+
+Since ``0827819`` the views' constraints set a 20 ps input transition on every input, ``clk`` among them, in place of the BUFx2 driver.
+The lane laid out again on the new clock tree (scratch clone with the flow of ``8fa718b``, ``runs/closure-clock-nets.rst``) wrote its views that way, and ``make abstract-accuracy`` on them passed at every corner::
+
+   PASS  pdd_lane SS: 818 ports compared, 0 timed on one side only; most optimistic (ps) setup +7.0, hold -7.7, late -7.6, early +6.9
+   PASS  pdd_lane TT: 818 ports compared, 0 timed on one side only; most optimistic (ps) setup +6.6, hold -7.3, late -7.1, early +6.5
+   PASS  pdd_lane FF: 818 ports compared, 0 timed on one side only; most optimistic (ps) setup +5.7, hold -6.2, late -6.1, early +5.6
+   ABSTRACT ACCURACY PASS: pdd_lane, 3 corners
+
+The differences are now the same at every port (mean equal to worst at SS: setup 7.0, hold 7.7, late 7.6, early 6.9 ps).
+The views are written for a 20 ps edge at ``clk``, and the measurement's context drives ``clk`` with an ideal edge, so every register of the flat side is reached about 7 ps sooner than the views assume; inputs then look 7 ps better for setup and worse for hold in the view, and outputs leave 7 ps later.
+The driver's error of up to 28.2 ps at heavily loaded inputs is gone.
+The top's views on the new tree have not been written or measured.

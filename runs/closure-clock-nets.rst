@@ -1,0 +1,114 @@
+Clock-net transition inside the trees
+=====================================
+
+The specification holds clock nets to 60 ps.
+Sign-off judges the clock pins of registers and memories at TT (``clocks``, 36.6 ps at the lane and 53.2 ps at the top on the clean build at ``df1ec4f``), and its ``electrical`` check read the inputs of the tree's own buffers and gates against the 120 ps data limit, since the timer applied the constraints' ``set_max_transition -clock_path 60`` to none of them.
+Counted on every pin of the clock nets, the clean build's routed levels were far over the limit, and both levels passed sign-off all the same.
+This record gives the cause, the fix in the tree stage, the check that now holds the limit, and the figures of the scratch runs that judged the fix.
+
+Cause
+-----
+
+The lane's probe on the clean build's final database, with its SPEF and B's constraints, listed the pins (one line of 27)::
+
+   clkbuf_memory_1/A   80.00  116.52  -36.52 (VIOLATED)  net=clknet_4_1__leaf_clk_port_root_regs  cell=BUFx8
+
+That net is a leaf of the tree builder's H-tree over the ungated registers: a BUFx12f drives ten BUFx8 spread over 38 by 101 um.
+The tree builder stops its H-tree at 15 sinks a branch (``CTS-0032``), and two steps of the tree stage then lengthen such nets: each leaf buffer is moved to the centre of its registers, and each memory's buffer hangs on a leaf's feed net.
+The same holds for the gated trees (``_078250_``, 512 registers) and for the memories' and lanes' feeds at the top.
+All counted pins are inputs of buffers and gates inside the trees; no register or memory clock pin was over 60 ps at TT.
+
+================================  ==============  ==============  ==============
+Clock-net pins over 60 ps          lane TT         lane SS         top TT / SS
+================================  ==============  ==============  ==============
+clean build, routed (df1ec4f)     37 (108.0 ps)   167 (116.5 ps)  57 / 138 (118.4 ps)
+================================  ==============  ==============  ==============
+
+Fix
+---
+
+The tree stage (``flow/lib/cts.tcl``, ``split_slow_clock_nets``) now times the built tree on placement estimates at SS and splits each clock net with a pin over 55 ps (``cts_clock_slew_aim_ps``): its loads are halved by place and each half gets a BUFx12f at its centre, so that every load of the net keeps the same depth.
+A half of one or two loads gets its buffer halfway from the driver.
+It repeats on the new nets up to six passes.
+It runs before the top's chain, which then balances the top's registers against the lanes, and it leaves the port buffer's net and the lanes' feed alone.
+At the top the feed gets a buffer halfway to the column buffer, and the chain's buffers are BUFx8, since a BUFx4 at the chain's end left 88 ps at the far end of its wire to the tree's root.
+The touch-up of both levels moves clock-net pins still over 58 ps at SS after routing to a buffer halfway along their net.
+
+``scripts/check_targets.py`` now holds every pin that the timer places in the clock network to 60 ps at SS on the extracted wires, in both steppings.
+On the clean build's lane it fails, which is the check seen failing on a bad input::
+
+   FAIL  clock-transition: 167 of 14491 clock pins over 60 ps at SS, worst 116.5 ps, ... worst pins clkbuf_memory_1/A 116.5, clkbuf_leaf_168_clk_port_root_regs/A 115.2, ...
+
+Trials
+------
+
+Each trial started from the clean build's placed databases; the top's trials read the clean build's lane views.
+The counts are of pins on nets marked as clock nets, from a probe session on each stage's database.
+
+============================================  ====================  ====================  ===================  =========================
+Trial                                         pins over 60 ps       setup WNS             hold buffers at      note
+                                              (TT / SS)                                   the tree stage
+============================================  ====================  ====================  ===================  =========================
+lane, clean build, tree stage                 33 / 174              -24.5 ps              3,541
+lane, first split, tree stage                 1 / 3                 -1.5 ps               3,574
+lane, clean build, global route               69 / 238              -76.6 ps              3,541
+lane, final split, global route               0 / 9                 -43.2 ps              3,431
+top, clean build, tree stage                  69 / 149              -45.4 ps              1,030
+top, split after the chain                    not routed            not routed            RSZ-0060             the chain mislaid the lanes' feed
+top, split before the chain, feed split       9 / 21 (GR)           -73.5 ps (GR)         1,502                lanes' clock 47 ps later
+top, feed kept, small halves halfway          6 / 14 (GR)           -54.7 ps (GR)         906                  the chain ended 28 ps short
+top, final split, global route                3 / 10                -2.6 ps               1,148
+============================================  ====================  ====================  ===================  =========================
+
+The top's global-route WNS of the clean build was -17.4 ps on one endpoint, ``scan_out[7]`` from lane 1.
+Its value in the trials moved with the chain, whose 34 ps steps leave the top's registers anywhere within half a step of their aim.
+
+Routed lane on the new tree
+---------------------------
+
+The lane was laid out again from the clean build's placement in a scratch clone, with the flow files of ``8fa718b`` (the tree stage's file as at ``a127daf``, whose lane path is the same), at 10 to 12 threads.
+The split made the post-route repair's starting point worse: the path from ``length[6]`` into the emission stage registers now launches 39 ps later through one group buffer (``clkbuf_group_29``) that its capture side does not have.
+The touch-up's first round took setup from -37.2 to -2.9 ps; its hold step had first been taken back for moving TNS by 5.4 of 6,519 ps, and removing its buffers under the incremental route stopped the stage (``GRT-0703``), so a step may now move TNS by a thousandth of itself (``340ad30``).
+A second touch-up round, as at the top, took the lane to +2.0 ps (``8fa718b``).
+
+==========================================  ==================  ==================
+Lane                                        clean build         new tree
+==========================================  ==================  ==================
+setup WNS after the post-route repair       -24.5 ps            -37.2 ps
+hold buffers added after routing            774                 993
+setup WNS / hold WNS, final                 +0.3 / +8.1 ps      +2.0 / +8.0 ps
+clock pins over 60 ps at SS (final, own)    167 (116.5 ps)      2 (62.7 ps)
+hold-buffer area                            3.66%               4.04%
+SLVT cells                                  4.44%               3.07%
+utilization                                 52.4%               52.6%
+port registers from the mean at SS          46.9 ps             35.8 ps
+==========================================  ==================  ==================
+
+The two pins left are ``clkbuf_leaf_170_clk_port_root_regs/A`` (62.7 ps) and ``clkbuf_group_15/A`` (62.2 ps); the touch-up's second round found no clock-net pin over 58 ps on its own parasitics, which the final extraction then exceeded.
+``check_targets.py pdd_lane`` fails on them.
+
+The lane's sign-off on this layout (``signoff run signoff/pdd_lane.toml``, scratch clone at ``8fa718b``)::
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS pdd_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Setup +1.96 ps at SS, hold +7.4 ps at FF, clock pins at the sinks 35.8 ps at TT, port registers within 35.8 ps of the mean, 88.9 mW on the workload.
+The scan shift passed through its 4 chains, and its views passed ``make abstract-accuracy`` (within 7.7 ps at every port and corner).
+
+Top trial on the new tree
+-------------------------
+
+The top ran to its final database in a scratch folder with the clean build's lane views (not the new lane's), with the flow of ``7d7f4ca`` and the touch-up of ``340ad30``, at 4 threads.
+It ended at -3.6 ps of setup (``s_axis_tvalid`` into a clock gate's enable, and ``scan_in[4]``), hold +7.0 ps, and 30 clock pins over 60 ps at SS (worst 84.1 ps at ``clkbuf_group_56/A`` and ``wire16461/A``), against 138 on the clean build; hold buffers 5.02%, utilization 53.3%.
+The touch-up's split at 58 ps left these, since the pins lie on nets that the tree stage split already or on the long wires that ``repair_clock_nets`` buffered.
+
+What is open
+------------
+
+- The top with the new lane's views, its sign-off and the lane's on one commit: the top's layout was started with the new lane's views and had not ended when this record was written.
+- Two lane pins and 30 top pins over 60 ps at SS. The split adds a level on some branches only, which costs the lane's setup and hold; a split that keeps every branch of a tree at the same depth, or smaller clusters at the tree builder's last level, are the next candidates.
+- The tree stage's aim is judged on placement estimates; the routed figures run up to 30 ps higher on the top's long nets.

@@ -13,50 +13,52 @@ Run records are in `runs/`.
 
 ## Status
 
-Stage: stepping A built from a clean checkout and signed off at the lane, the top's sign-off on that build as below; stepping B's ECO flow written and not yet routed.
+Stage: stepping A is being rebuilt on a new clock tree, and the design is not signed off.
+The clean build at `df1ec4f` passed sign-off at the lane (and at the top everything but `levels`, on the same layout at `b2db853`), but the project's own check of the specification's 60 ps clock-net limit, added in `bf256ba`, fails that build: 167 lane and 138 top pins of the clock trees read over 60 ps at SS (37 and 57 at TT, up to 116 ps), all inputs of buffers and gates inside the trees.
+Sign-off judges clock pins only at the sinks (36.6 ps at the lane, 53.2 ps at the top), and its electrical check read these pins against the 120 ps data limit.
+The tree stage now splits the slow clock nets (`0827819` to `7d7f4ca`, `runs/closure-clock-nets.rst`), and the lane, laid out again in a scratch clone with the flow of `8fa718b`, gave SIGNOFF PASS (setup +2.0 ps, hold +7.4 ps at FF), and its scan shift and view accuracy passed; the clock-net check still fails there on 2 pins at up to 62.7 ps at SS, against 167 before.
+The top has run on the new tree only with the clean build's lane views (setup -3.6 ps, 30 clock pins over 60 ps at SS); its layout with the new lane's views was started and had not ended when this was written.
 The RTL is frozen at `b662f1b` (`runs/rtl-freeze.rst`); since then only a simulation-only assertion of the lane core changed (`b2db853`).
 
 The planned size is 76,000 cells a lane at P = 8, three times the specification's estimate of 25,000 a lane (114,000 in all), since a PE synthesizes to about 4,500 cells; the size check allows 152,000.
 The lane's core is sized from 52% of its final cell and memory areas, and the top's column from 54% of its own.
 
-The clean build (`make -k -j2 signoff` on a clean clone of `df1ec4f`, `runs/signoff-clean-build.rst`) gave SIGNOFF PASS for the lane with its scan, target and four-state checks, and for the top flat timing in both modes at SS and FF, scan shift through all 20 chains and every target.
-Its top sign-off failed on three items: the pending transition row, which no pin failed any more once the touch-up split the nets that sizing cannot reach, the gate-level simulation from one random seed, where a lane assertion fired inside the reset on random start values, and `record`, since `runs/signoff.csv` held the third pass's top.
-The row was removed and the assertion waits for a reset (`de5ff91`, `b2db853`); the top's sign-off was then run again on the same build at `b2db853` with `--record`:
-SIGNOFF FAIL with 27 checks passed (gatesim 24 of 24, drc 0, lvs, electrical, slack, clocks, mutants and the rest) and one failed: `levels`, since the lane's PASS run predates the assertion change and the lane was not signed off again at `b2db853`. Its figures renewed the top's rows of `runs/signoff.csv`. The design is not signed off at one commit yet.
+The timing views are now written without a driver on any input (`0827819`): `make abstract-accuracy` measured the clean build's views against flat timing of their own netlists and found the BUFx2 driver of the level's constraints in every check margin, up to 28.2 ps of optimistic hold at the lane and 22.7 ps at the top (`runs/abstract-accuracy.rst`). The new lane's views came within 7.7 ps of flat timing at every port and corner.
+Stepping B's flow, its configurations and the project's checks on B are in place, and `make signoff` now builds and signs off both steppings; the B ECO's second lane trial routed with 809 violations left (`runs/stepping-b-eco.rst`).
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| sign-off, lane | SIGNOFF PASS | SIGNOFF PASS (28 checks) | clean build at `df1ec4f` | met |
-| sign-off, top | SIGNOFF PASS | at `df1ec4f`: SIGNOFF FAIL, 26 passed, failed gatesim (seed 1), electrical (stale pending row) and record; at `b2db853` on the same layout: SIGNOFF FAIL, 27 passed, failed `levels` (the lane's run predates the assertion change) | layout of the clean build at `df1ec4f`, sign-off at `b2db853` | open |
+| sign-off, lane | SIGNOFF PASS | clean build: SIGNOFF PASS (28 checks); new tree: SIGNOFF PASS (28 checks), setup +2.0 ps | clean build at `df1ec4f`; new tree: scratch layout with the flow of `8fa718b` | met on each layout, not yet at one commit with the top |
+| sign-off, top | SIGNOFF PASS | clean build's layout at `b2db853`: SIGNOFF FAIL, 27 passed, `levels` failed (the lane was not signed off again at `b2db853`); new tree: not run | clean build at `df1ec4f`, sign-off at `b2db853` | open |
+| clock transition, every clock-net pin (own check at SS) | at most 60 ps | clean build: lane 167 pins over (116.5 ps), top 138 (118.4 ps); new tree: lane 2 pins (62.7 ps), top 30 (84.1 ps, trial with the clean build's lane views) | `check_targets.py` on the clean build and on the scratch layouts, `runs/closure-clock-nets.rst` | open |
+| clock transition at the sinks (sign-off, TT) | at most 60 ps | clean build: lane 36.6 ps, top 53.2 ps; new lane 35.8 ps | sign-off runs above | met |
 | four-state reset simulation | no unknown control output | pass | clean build at `df1ec4f` | met |
 | bench, bit-exact against the model | 12 runs pass | 12 of 12 pass (15 items) at both levels | sign-off runs above | met |
-| gate-level simulation of the final netlists | pass from every start | lane 24 of 24; top 24 of 24 at `b2db853` (12 failed from seed 1 at `df1ec4f`) | sign-off runs above | met |
-| cycles a full-size envelope a lane, scaled to P = 8 | at most 27,000 | 25,763 | lane sign-off run above | met |
+| gate-level simulation of the final netlists | pass from every start | clean build: lane 24 of 24, top 24 of 24 at `b2db853`; new lane 24 of 24 | sign-off runs above | met |
+| cycles a full-size envelope a lane, scaled to P = 8 | at most 27,000 | 25,763 | lane sign-off runs | met |
 | coverage, lines / branches | 90% | lane 99.6% / 99.4%; top passes | sign-off runs above | met |
 | mutants caught | 85% all, 70% control | lane 96.7% / 85.0%; top passes | sign-off runs above | met |
-| lane cells | planned 76,000, at most 152,000 | 75,324 (buffers and ties aside) | lane sign-off run above | met |
-| lane die area (goal `lane_outline`) | at most 62,900 um2 | 61,132 um2 | lane sign-off run above | met |
-| block die area (goal `block_outline`) | at most 274,700 um2 | 267,161 um2 (610.416 x 437.670 um) | top sign-off run above | met |
-| setup at SS, lane / top | WNS at least 0 | +0.3 ps / +8.0 ps | sign-off runs above | met |
-| hold at every corner, lane / top | at least 0 | +8.1 ps at FF / +5.8 ps at FF | sign-off runs above | met |
-| flat timing of the top with every lane as gates | no violation | func SS setup +0.4 ps, hold +10.6 ps; func FF hold +5.8 ps; shift SS hold +10.6 ps; shift FF hold +5.8 ps; 0 unconstrained endpoints | clean build at `df1ec4f`, `scripts/flat_timing.py` | met |
-| clock transition | at most 60 ps | lane 36.6 ps at TT; top passes | sign-off runs above | met |
-| port registers near the mean arrival | within 53.3 ps | lane 46.9 ps at SS; top passes | sign-off runs above | met |
-| data transition | at most 120 ps | lane 119.0 ps at SS; top passes every pin | sign-off runs above | met |
-| IR drop, lane / top | 1.0% / 1.5% | lane 0.26%; top 0.63% with the lanes' load | sign-off runs above | met |
-| lane DRC, LVS, routing | clean | clean | lane sign-off run above | met |
-| top DRC, LVS, routing | clean | 0 violations (546 windows drawn); LVS and routing clean | top sign-off runs above | met |
-| power on the workload, lane / block | reported | 88.6 mW / 392.0 mW | sign-off runs above | (figure) |
-| lane utilization | 52% | 52.4% of 60,059 um2 | clean build, `check_targets.py` | met |
+| lane cells | planned 76,000, at most 152,000 | 75,324 (buffers and ties aside) | clean build's lane sign-off | met |
+| lane die area (goal `lane_outline`) | at most 62,900 um2 | 61,132 um2 | lane sign-off runs | met |
+| block die area (goal `block_outline`) | at most 274,700 um2 | 267,161 um2 (610.416 x 437.670 um) | clean build's top sign-off | met |
+| setup at SS, lane / top | WNS at least 0 | clean build +0.3 ps / +8.0 ps; new lane +2.0 ps; new top trial -3.6 ps | sign-off runs above, `runs/closure-clock-nets.rst` | open at the new top |
+| hold at every corner, lane / top | at least 0 | clean build +8.1 ps / +5.8 ps at FF; new lane +7.4 ps at FF | sign-off runs above | met |
+| flat timing of the top with every lane as gates | no violation | clean build: func SS setup +0.4 ps, hold +10.6 ps; func FF hold +5.8 ps; shift SS +10.6 ps, FF +5.8 ps; 0 unconstrained endpoints | clean build, `scripts/flat_timing.py` | met on the clean build |
+| port registers near the mean arrival | within 53.3 ps | clean build lane 46.9 ps at SS, top passes; new lane 35.8 ps | sign-off runs, `check_targets.py` | met |
+| data transition | at most 120 ps | clean build lane 119.0 ps at SS, top passes; new lane 119.4 ps | sign-off runs, `check_targets.py` | met |
+| IR drop, lane / top | 1.0% / 1.5% | lane 0.26%; top 0.63% with the lanes' load | clean build's sign-off runs | met |
+| DRC, LVS, routing | clean | clean build: clean at both levels (top 0 violations on 546 windows); new lane clean | sign-off runs above | met |
+| power on the workload, lane / block | reported | 88.6 mW / 392.0 mW | clean build's sign-off runs | (figure) |
+| lane utilization | 52% | clean build 52.4%, new lane 52.6% of 60,059 um2 | `check_targets.py` | met |
 | top utilization (own core) | 54% | 53.2% of 20,374 um2 | clean build, `check_targets.py` | met (within a point) |
 | channel between stacked lanes | at most 12 um (plan 2 um) | 2.02 um | clean build, `check_targets.py` | met |
-| SLVT cells, lane / top | at most 25% | 4.44% / 1.17% | clean build, `check_targets.py` | met |
-| hold buffers, lane / top | under 10% of cell area (aim 5%) | 3.66% / 4.90% | clean build, `check_targets.py` | met |
-| scan shift through every chain | pass | lane 4 chains of 2,581 to 2,582 pass; top 20 chains of 1,321 to 2,582 pass | clean build, `tests/scan` | met |
-| top global routing | no overflow | 0, 21 s | clean build | met |
-| stepping B at both levels | SIGNOFF PASS | not built: the ECO's detailed route stopped on DRT-1231 in its trial on the lane | trial of the ECO on the lane's A database, `runs/stepping-b-eco.rst` | open |
+| SLVT cells, lane / top | at most 25% | clean build 4.44% / 1.17%; new lane 3.07% | `check_targets.py` | met |
+| hold buffers, lane / top | under 10% of cell area (aim 5%) | clean build 3.66% / 4.90%; new lane 4.04%; new top trial 5.02% | `check_targets.py` | met |
+| scan shift through every chain | pass | clean build: lane 4 chains, top 20 chains pass; new lane 4 chains pass | `tests/scan` | met |
+| timing views against flat timing | stated | clean build: lane up to 28.2 ps optimistic (hold, SS), top 39.3 ps; both over the 10 ps bound; new lane within 7.7 ps at every port and corner (PASS) | `make abstract-accuracy`, `runs/abstract-accuracy.rst` | open |
+| stepping B at both levels | SIGNOFF PASS | not signed off: the ECO's lane trial routed with 809 violations, 90 data nets over 80 ps | `runs/stepping-b-eco.rst` | open |
 
-Open items: stepping B (the ECO's detailed route, the B sign-off runs and the hand-off views of B), the two fixes that the lane's hold record proposes (both corners from the tree stage on, memory clocks ahead of the balancing chain, `runs/closure-lane-hold-corners.rst`), the difference between the tree stage's clock estimate and the routed clock at the top (74 ps, taken up by the delay chain, `runs/closure-top-lane-drive.rst`), planned repeaters for the profile nets at stepping B's 80 ps (DR15), the lane's sign-off again at `b2db853`, and a clean `make signoff` at one commit.
+Open items: the top on the new tree with the new lane's views, and both levels' sign-off at one commit from a clean `make signoff` (which now builds stepping B too); the last clock-net pins (2 at the lane, 30 at the top); stepping B's ECO route (wires across resized cells, a fresh session after DRT-1231, a transition aim inside 80 ps by the routing margin); the hand-off views of B; the two fixes that the lane's hold record proposes (`runs/closure-lane-hold-corners.rst`); planned repeaters for the profile nets at stepping B's 80 ps (DR15).
 The deviation of the strip-synchronous multihit rule from exact multihit stays open (`runs/dr1-multihit.rst`).
 
 ![Top congestion](runs/pdd_top_congestion.png)
@@ -77,4 +79,5 @@ It also builds stepping B from stepping A's databases (`make layout-b`, beside t
 The lane's layout, which nothing else runs beside but the short four-state run, takes `LANE_THREADS` (twice `THREADS`); after it the lane's sign-off, scan and target checks run beside the top's layout, so that no more than 14 threads are busy.
 The clean build at `df1ec4f` took about 1 hour 10 minutes from a clean checkout to the lane's routed database, 50 minutes more to the lane's GDS (its post-route repair run again after the machine's memory limit stopped it) and 1 hour 20 minutes from there to the top's GDS; the top's sign-off takes about an hour, most of it in drc.
 Keep scratch runs beside it small: the lane's post-route repair at 14 threads needs about 20 GB.
-`make -C flow` builds single stages (`lane-cts`, `lane-route`, `lane-final`, `top-route` and so on; after routing come the post-route repair, `eco.odb`, the touch-up, `touchup.odb`, and at the top a second touch-up round, `touchup2.odb`), and `make cases` regenerates the bench cases from the model.
+`make -C flow` builds single stages (`lane-cts`, `lane-route`, `lane-final`, `top-route` and so on; after routing come the post-route repair, `eco.odb`, the touch-up, `touchup.odb`, and a second touch-up round, `touchup2.odb`), and `make cases` regenerates the bench cases from the model.
+`make abstract-accuracy` times the lane's views, and the top's views that `make handoff` writes, against flat timing of their own netlists and parasitics, port by port (`scripts/abstract_accuracy.py`).
