@@ -247,3 +247,13 @@ The table lists every run by stage reached.
      - 0
      - not run
      - 267,161
+   * - top, new clock tree with the new lane's views (``closure-clock-nets``)
+     - flow of ``8fa718b``
+     - pdd_top
+     - scratch layout from synthesis, two touch-up rounds, full sign-off (SIGNOFF FAIL: slack, one hold endpoint at FF), flat timing (FAIL, same endpoint), scan pass, targets (FAIL: 42 clock pins over 60 ps at SS)
+     - +0.0079
+     - 0
+     - -0.0060 (FF)
+     - 0
+     - 0
+     - 267,161

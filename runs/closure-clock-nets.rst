@@ -106,9 +106,34 @@ The top ran to its final database in a scratch folder with the clean build's lan
 It ended at -3.6 ps of setup (``s_axis_tvalid`` into a clock gate's enable, and ``scan_in[4]``), hold +7.0 ps, and 30 clock pins over 60 ps at SS (worst 84.1 ps at ``clkbuf_group_56/A`` and ``wire16461/A``), against 138 on the clean build; hold buffers 5.02%, utilization 53.3%.
 The touch-up's split at 58 ps left these, since the pins lie on nets that the tree stage split already or on the long wires that ``repair_clock_nets`` buffered.
 
+Top with the new lane's views
+-----------------------------
+
+The top was then laid out in the same scratch clone from its synthesis with the new lane's views (flow of ``8fa718b``, 8 threads; floorplan to GDS in about an hour).
+The tree stage split 34 nets in two passes (53 group buffers), and the chain took 7 steps, since the new lane's registers sit about 38 ps later behind their own split.
+The first touch-up round took setup from -27.1 to +8.4 ps; the final database has +7.9 ps of setup at SS.
+``check_targets.py pdd_top`` on it::
+
+   PASS  hold-buffers: 5.21% (2321 buffers, 200.8 of 3853 um2 standard-cell area), limit under 10%
+   FAIL  clock-transition: 42 of 7543 clock pins over 60 ps at SS, worst 98.8 ps, ... worst pins clkbuf_split_019576/A 98.8, clkbuf_group_17/A 92.2, clkbuf_group_16/A 91.6, clkbuf_leaf_5_clk_port_root_regs/A 87.4, wire16440/A 86.8
+
+The worst pin is the input of a buffer that the touch-up's split put on a clock net, so that split moved the slow wire in front of its own buffer.
+The top's sign-off on this layout (``signoff run signoff/pdd_top.toml``, same clone)::
+
+   FAIL  slack        34 of 36 items passed
+         fail hold/func/FF: -0.006048 ns (at least 0), cfg_nodes[0]$_SDFFE_PN0P_/QN to g_drive[3].u_drive.cfg_nodes[0]$_DFF_P_/D; 1 of 14156 endpoints miss
+         fail hold/shift/FF: -0.006048 ns (at least 0), the same path
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF FAIL pdd_top (not signed off): 28 passed; failed: slack
+
+Flat timing found the same endpoint (func and shift FF hold -6.0 ps) and passed at SS (setup +2.0 ps, hold +2.0 ps); the scan shift passed through all 20 chains.
+The second touch-up round read hold at +5.1 ps before it routed its changed nets again, so the miss came with that route, and no scripted step ran after it.
+
 What is open
 ------------
 
-- The top with the new lane's views, its sign-off and the lane's on one commit: the top's layout was started with the new lane's views and had not ended when this record was written.
-- Two lane pins and 30 top pins over 60 ps at SS. The split adds a level on some branches only, which costs the lane's setup and hold; a split that keeps every branch of a tree at the same depth, or smaller clusters at the tree builder's last level, are the next candidates.
+- The top's one hold endpoint at FF (-6.0 ps), which needs a hold step after the last route, and both levels' sign-off on the new tree at one commit, from a clean checkout.
+- Two lane pins and 42 top pins over 60 ps at SS. The split adds a level on some branches only, which costs the lane's setup and hold; a split that keeps every branch of a tree at the same depth, or smaller clusters at the tree builder's last level, are the next candidates.
 - The tree stage's aim is judged on placement estimates; the routed figures run up to 30 ps higher on the top's long nets.
