@@ -70,9 +70,10 @@ layout: layout-lane
 
 # Full sign-off of both levels in both steppings, and the project's own checks
 # Run it as 'make -k -j2 signoff': each step fails on its own, and the lane's checks run beside the top's layout.
-# Stepping B comes before the top's checks, so that its ECO starts as soon as stepping A's layout is done and runs
-# beside them. The four-state run serves both steppings, whose RTL is the same.
-signoff: signoff-lane signoff-b signoff-top scan-lane scan-top flat-timing targets-lane targets-top fourstate
+# Stepping A's checks come first and stepping B's ECO after them, so that A's verdict does not wait for B (the clean
+# build of df1ec4f gave the top's sign-off verdict 4 hours 38 minutes after it started). The four-state run serves
+# both steppings, whose RTL is the same.
+signoff: signoff-lane signoff-top scan-lane scan-top flat-timing targets-lane targets-top fourstate signoff-b
 
 signoff-lane: layout-lane
 	signoff run signoff/pdd_lane.toml -j $(THREADS) --out build/signoff/pdd_lane

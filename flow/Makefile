@@ -121,9 +121,15 @@ $(BUILD)/%/touchup2.odb: $(BUILD)/%/touchup.odb lib/touchup.tcl lib/touchup_repa
 	@cat $(@D)/touchup2.json
 # The lane's first round on its split clock tree ended at -2.9 ps of setup, from -37.2 ps, once its changed nets were
 # routed again.
-$(BUILD)/pdd_top/final.odb: $(BUILD)/pdd_top/touchup2.odb
-$(BUILD)/pdd_lane/final.odb: $(BUILD)/pdd_lane/touchup2.odb
-$(BUILD)/pdd_top/final.odb $(BUILD)/pdd_lane/final.odb: export FINAL_FROM = touchup2
+# A closing round that runs only where the second round's routed wires fail setup, hold or a limit
+# The top's second round of 8fa718b read hold +5.1 ps before its route and -6.0 ps after it.
+$(BUILD)/%/touchup3.odb: $(BUILD)/%/touchup2.odb lib/touchup.tcl lib/touchup_repair.tcl lib/repair.tcl %/route.tcl
+	@echo "== closing touch-up of $*"
+	LEVEL=$* TOUCHUP_FROM=touchup2 TOUCHUP_TO=touchup3 TOUCHUP_ONLY_IF_FAILING=1 $(OPENROAD_RUN) -log $(@D)/touchup3.log lib/touchup.tcl > $@.out 2>&1 || { grep -E -A3 "^Error|ERROR" $@.out | tail -8; false; }
+	@cat $(@D)/touchup3.json
+$(BUILD)/pdd_top/final.odb: $(BUILD)/pdd_top/touchup3.odb
+$(BUILD)/pdd_lane/final.odb: $(BUILD)/pdd_lane/touchup3.odb
+$(BUILD)/pdd_top/final.odb $(BUILD)/pdd_lane/final.odb: export FINAL_FROM = touchup3
 
 # Fill, netlist, DEF and parasitics
 $(BUILD)/%/final.odb: $(BUILD)/%/touchup.odb lib/final.tcl lib/views.tcl %/route.tcl

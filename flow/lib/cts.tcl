@@ -270,7 +270,7 @@ repair_clock_nets
 set column_buffer {}
 set lane_feed {}
 if {[llength $block_pins]} {
-  set column_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_port_buffer] clkbuf_blocks]
+  set column_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_column_buffer] clkbuf_blocks]
   set column_net [odb::dbNet_create $block clk_blocks]
   $column_net setSigType CLOCK
   [$column_buffer findITerm A] connect $root_net
@@ -352,18 +352,67 @@ report_wns
 # The tree builder's leaf nets drive up to 15 buffers, and moving leaf buffers to their registers and hanging the
 # memories on the leaves' feeds lengthens those nets. On the routed layouts of df1ec4f, 37 lane and 57 top clock-net
 # pins read over 60 ps at TT (up to 108 and 116 ps), all buffer and gate pins inside the tree, which sign-off's
-# clock-pin check, made at the sinks, does not see. The loads of each slow net are halved by place, and each half
-# gets a buffer at its centre, so that every load of the net keeps the same depth. A half of one or two loads, and a
-# net with one load, get their buffer halfway from the driver instead. It runs before the top's chain, which then balances the
-# top's registers against the lanes. The port buffer's net, whose loads the chain sorts, and the lanes' feed stay as
-# they are: a split on the feed put the lanes' clock 47 ps later and cost 56 ps of setup on lane outputs at the top.
-proc split_slow_clock_nets {aim_ps buffer_cell passes} {
+# clock-pin check, made at the sinks, does not see. A slow net's driver is first sized up its ladder: on the top's
+# routed layout of 8fa718b, BUFx8 leaves and ICGx4 gates on the slowest nets read 62 to 80 ps at their own outputs.
+# A net whose driver is at its ladder's top has its loads halved by place, and each half that spans more than the sink
+# cluster's diameter is halved again, so that no group buffer drives a long wire: halving by the longer side alone
+# left two BUFx12f with registers at both ends of a 170 um net there (83 and 143 ps at the far registers on this
+# stage's estimates). Each group gets a buffer at its centre, so that every load of the net keeps the same depth; a group of
+# one or two loads, and a net with one load, get their buffer halfway from the driver instead. It runs before the
+# top's chain, which then balances the top's registers against the lanes. The port buffer's net, whose loads the
+# chain sorts, and the lanes' feed stay as they are: a split on the feed put the lanes' clock 47 ps later and cost
+# 56 ps of setup on lane outputs at the top.
+proc stronger_clock_driver {master_name ladders} {
+  foreach ladder $ladders {
+    set index [lsearch -exact $ladder $master_name]
+    if {$index >= 0 && $index < [llength $ladder] - 1} {
+      return [lindex $ladder [expr {$index + 1}]]
+    }
+  }
+  return ""
+}
+proc place_span {members} {
+  set xs [lmap iterm $members {lindex [pin_centre $iterm] 0}]
+  set ys [lmap iterm $members {lindex [pin_centre $iterm] 1}]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+proc halve_by_place {members diameter} {
+  if {[llength $members] < 2} {
+    return [list $members]
+  }
+  lassign [place_span $members] width height
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap iterm $members {list $iterm [lindex [pin_centre $iterm] $axis]}]]
+  set half [expr {[llength $sorted] / 2}]
+  set parts {}
+  foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+    set part [lmap entry $part {lindex $entry 0}]
+    lassign [place_span $part] width height
+    if {[llength $part] >= 2 && $width + $height > $diameter} {
+      lappend parts {*}[halve_by_place $part $diameter]
+    } else {
+      lappend parts $part
+    }
+  }
+  return $parts
+}
+proc split_slow_clock_nets {aim_ps buffer_cell ladders diameter_um passes} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_cell]
+  set diameter [dbu $diameter_um]
   set count 0
+  set sized 0
+  global flow_dir level
   for {set pass 1} {$pass <= $passes} {incr pass} {
+    # Read the constraints again before the estimate: without it, the nets that the last pass split kept no wire in
+    # the estimate (each pin of a 172 um net read 15.2 ps, against 98.5 ps once read again), so a net left slow by a
+    # split was never split again.
+    read_checked_sdc $flow_dir/$level/func.sdc
+    set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     set split 0
+    set sized_now 0
     foreach net [$block getNets] {
       if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
       if {[string match clkbuf_port [[[$net getFirstOutput] getInst] getName]]} continue
@@ -379,37 +428,32 @@ proc split_slow_clock_nets {aim_ps buffer_cell passes} {
       }
       if {!$slow} continue
       set driver [$net getFirstOutput]
+      set stronger [stronger_clock_driver [[[$driver getInst] getMaster] getName] $ladders]
+      if {$stronger ne ""} {
+        puts "Clock driver [[$driver getInst] getName] of [$net getName] sized up to $stronger"
+        [$driver getInst] swapMaster [[ord::get_db] findMaster $stronger]
+        incr sized_now
+        continue
+      }
       set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
       if {[llength $loads] == 0} continue
       lassign [pin_centre $driver] dx dy
-      if {[llength $loads] == 1} {
-        lassign [pin_centre [lindex $loads 0]] lx ly
-        set groups [list [list [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}] $loads]]
-      } else {
-        # Halve the loads along the longer side of their box
-        set xs [lmap iterm $loads {lindex [pin_centre $iterm] 0}]
-        set ys [lmap iterm $loads {lindex [pin_centre $iterm] 1}]
-        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-        set sorted [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [pin_centre $iterm] $axis]}]]
-        set half [expr {[llength $sorted] / 2}]
-        set groups {}
-        foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
-          set members [lmap entry $part {lindex $entry 0}]
-          set sum_x 0
-          set sum_y 0
-          foreach iterm $members {
-            lassign [pin_centre $iterm] x y
-            incr sum_x $x
-            incr sum_y $y
-          }
-          set x [expr {$sum_x / [llength $members]}]
-          set y [expr {$sum_y / [llength $members]}]
-          if {[llength $members] < 3} {
-            set x [expr {($dx + $x) / 2}]
-            set y [expr {($dy + $y) / 2}]
-          }
-          lappend groups [list $x $y $members]
+      set groups {}
+      foreach members [halve_by_place $loads $diameter] {
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $members {
+          lassign [pin_centre $iterm] x y
+          incr sum_x $x
+          incr sum_y $y
         }
+        set x [expr {$sum_x / [llength $members]}]
+        set y [expr {$sum_y / [llength $members]}]
+        if {[llength $members] < 3} {
+          set x [expr {($dx + $x) / 2}]
+          set y [expr {($dy + $y) / 2}]
+        }
+        lappend groups [list $x $y $members]
       }
       foreach group $groups {
         lassign $group x y members
@@ -427,18 +471,17 @@ proc split_slow_clock_nets {aim_ps buffer_cell passes} {
         incr count
       }
       incr split
-      if {$pass > 1} {
-        puts "Split again in pass $pass: [$net getName], [llength $loads] loads"
-      }
+      puts "Split in pass $pass: [$net getName], [llength $loads] loads in [llength $groups] groups"
     }
-    puts "Slow clock nets split in pass $pass: $split"
-    if {$split == 0} break
+    incr sized $sized_now
+    puts "Slow clock nets in pass $pass: $sized_now drivers sized up, $split nets split"
+    if {$split == 0 && $sized_now == 0} break
     global_connect
     detailed_placement
   }
-  puts "Clock group buffers: $count"
+  puts "Clock drivers sized up: $sized; clock group buffers: $count"
 }
-split_slow_clock_nets $cts_clock_slew_aim_ps $cts_root_buffer 6
+split_slow_clock_nets $cts_clock_slew_aim_ps $cts_root_buffer $cts_driver_ladders $cts_sink_cluster_diameter 10
 global_connect
 read_checked_sdc $flow_dir/$level/func.sdc
 set_propagated_clock [all_clocks]

@@ -490,6 +490,19 @@ dict for {name net} $touched {
 puts "ECO B: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
 
+# Route every data net afresh along its global route
+# In the lane's routed trial, routing again only the nets on changed cells left 809 violations that no pass cleared,
+# 317 of them shorts, many naming registers that the ECO had sized up (634 from SDFHx1 to SDFHx2): kept wires of
+# untouched nets crossed the larger cells. Every data net is routed again along the global routes held since the start;
+# the clock nets keep stepping A's wires unless a changed cell sits on them, so that the frozen tree keeps its delays.
+set fresh 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr fresh
+}
+puts "ECO B: $fresh more data nets routed afresh"
+
 # Route in detail
 # On the lane the route stopped after its second pass with DRT-1231, a pin without an access point on a net that the
 # ECO had not touched. The named pin's net then loses its wires and the route runs again, up to three times.

@@ -8,6 +8,48 @@
 # the transition and clock steps (with cts_sink_cluster_diameter from its clock.tcl), and touchup_split_slew_ps with
 # touchup_split_buffer, which turn on the split step (with touchup_split_clock_slew_ps and touchup_clock_buffer).
 
+# A closing round mends only failures
+# With TOUCHUP_ONLY_IF_FAILING set, a layout whose last round met setup, hold and the transition and load limits on
+# its own extracted wires is kept as it stands. A round's own changes are timed on estimates until they are routed:
+# the top's second round of 8fa718b read hold +5.1 ps before its route and -6.0 ps after it, on a register whose clock
+# had gained two split buffers, so the last round checks the routed result and mends it where it fails.
+if {[info exists ::env(TOUCHUP_ONLY_IF_FAILING)] && $::env(TOUCHUP_ONLY_IF_FAILING)} {
+  estimate_parasitics -placement
+  foreach corner {SS FF} {
+    read_spef -corner $corner $build_dir/${touchup_from}_after.spef
+  }
+  if {$touchup_ports_on_extracted_clock} {
+    set ::clock_tree_built 1
+    read_checked_sdc $flow_dir/$level/func.sdc
+    set_propagated_clock [all_clocks]
+  }
+  set setup_ns [expr {[sta::worst_slack_cmd max] * 1e9}]
+  set hold_ns [expr {[sta::worst_slack_cmd min] * 1e9}]
+  with_output_to_variable limits {
+    report_check_types -max_slew -max_capacitance -violators
+  }
+  set limit_misses [regexp -all {VIOLATED} $limits]
+  puts [format "Touch-up: last round's wires read setup %.1f ps, hold %.1f ps, %d transition or load misses" \
+    [expr {$setup_ns * 1e3}] [expr {$hold_ns * 1e3}] $limit_misses]
+  if {$setup_ns >= 0 && $hold_ns >= 0 && $limit_misses == 0} {
+    puts "Touch-up: nothing fails, the layout is kept as it stands"
+    save_stage $touchup_to
+    file copy -force $build_dir/${touchup_from}_after.spef $build_dir/${touchup_to}_after.spef
+    file copy -force $build_dir/${touchup_from}_drc.rpt $build_dir/${touchup_to}_drc.rpt
+    write_figures $touchup_to [dict create \
+      level $level \
+      cells_changed 0 \
+      nets_rerouted 0 \
+      wns_before_ns $setup_ns \
+      hold_wns_before_ns $hold_ns \
+      wns_ns $setup_ns \
+      tns_ns [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
+      hold_wns_ns $hold_ns \
+      hold_tns_ns [expr {[sta::total_negative_slack_cmd min] * 1e9}]]
+    exit
+  }
+}
+
 # Global routes of every net, which the router keeps while it follows the changes
 # Without them in memory, the incremental route ends with guides that leave kept nets' pins unvisited in detailed
 # routing.
@@ -181,6 +223,16 @@ proc split_slow_clock_sinks {limit_ps diameter_um buffer_cell} {
         lassign [pin_location $pin] pin_x pin_y
         set x [expr {$x + $pin_x / [llength $members]}]
         set y [expr {$y + $pin_y / [llength $members]}]
+      }
+      # A group far from the net's driver gets its buffer halfway, which halves the wire on each side: at its centre,
+      # the whole wire stood in front of the buffer, whose input read 130 ps at the top (clkbuf_split_219578, 8fa718b).
+      set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction==output"]
+      if {[llength $driver] == 1} {
+        lassign [pin_location $driver] driver_x driver_y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $diameter_um} {
+          set x [expr {($x + $driver_x) / 2}]
+          set y [expr {($y + $driver_y) / 2}]
+        }
       }
       set worst [tcl::mathfunc::max {*}[lmap pin $members {get_property $pin slew_max}]]
       insert_buffer -buffer_cell $buffer_cell -net [get_nets $name] -load_pins $members -location [list $x $y] \

@@ -2,8 +2,14 @@
 
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set cts_root_buffer BUFx12f_ASAP7_75t_R
-# Transition aim at SS for the pins of clock nets (ps)
-set cts_clock_slew_aim_ps 55
+# Transition aim at SS for the pins of clock nets on placement estimates (ps)
+# The routed lane of 8fa718b read its slowest clock pins at up to 62.7 ps on the final parasitics with an aim of 55.
+set cts_clock_slew_aim_ps 50
+# A slow clock net's driver steps up its ladder before the net is split.
+set cts_driver_ladders {
+  {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+  {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+}
 set cts_sink_cluster_size 12
 set cts_sink_cluster_diameter 30
 set cts_port_buffer BUFx16f_ASAP7_75t_R

@@ -2,8 +2,15 @@
 
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set cts_root_buffer BUFx12f_ASAP7_75t_R
-# Transition aim at SS for the pins of clock nets (ps)
-set cts_clock_slew_aim_ps 55
+# Transition aim at SS for the pins of clock nets on placement estimates (ps)
+# The routed top of 8fa718b read up to 24 ps more than this stage's estimate on its long column nets (clkbuf_group_17/A
+# 68.0 here, 92.2 ps on the final parasitics), so the aim stands 15 ps inside the 60 ps limit.
+set cts_clock_slew_aim_ps 45
+# A slow clock net's driver steps up its ladder before the net is split.
+set cts_driver_ladders {
+  {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+  {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+}
 set cts_sink_cluster_size 12
 set cts_sink_cluster_diameter 30
 set cts_port_buffer BUFx16f_ASAP7_75t_R
@@ -16,6 +23,9 @@ set cts_memory_feed_limit 2
 # Lanes
 set block_clock_pins {pdd_lane clk}
 set cts_block_buffer BUFx16f_ASAP7_75t_R
+# The column buffer drives the four feed buffers over about 120 um of wire: with a BUFx16f, their inputs read up to
+# 63.7 ps at SS on 8fa718b's routed top, and up to 75.8 ps at global route in a trial of the sized-up tree.
+set cts_column_buffer BUFx24_ASAP7_75t_R
 # The chain's last buffer drives the long wire to the tree's root: a BUFx4 there left 88 ps at its far end at SS.
 set cts_chain_buffer BUFx8_ASAP7_75t_R
 set cts_chain_step_ps 25

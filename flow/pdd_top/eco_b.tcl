@@ -12,7 +12,8 @@ set eco_b_delay_chain 3
 set eco_b_setup_guard_ps 3
 
 # Transition repair aims this far inside the 80 ps limit (percent), for the new wires that the route adds
-set eco_b_slew_margin 10
+# At 10%, the lane's routed trial went from 11 data nets over 80 ps on placement estimates to 90 once extracted.
+set eco_b_slew_margin 20
 set eco_b_split_buffer BUFx4_ASAP7_75t_R
 
 # Moved cells, in percent of stepping A's placed standard cells
