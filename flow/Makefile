@@ -239,9 +239,21 @@ $(addsuffix /eco.odb,$(LEVELS_B)): $(BUILD)/%_b/eco.odb: $(BUILD)/%/final.odb li
 	LEVEL=$* $(OPENROAD_RUN) -log $(@D)/eco.log lib/eco_b.tcl > $@.out 2>&1 || { grep -E -A3 "^Error|ERROR" $@.out | tail -8; false; }
 	@cat $(@D)/eco.json
 
+# Touch-up of the ECO's routed wires with B's constraints, and a closing round only where they still fail
+$(addsuffix /touchup.odb,$(LEVELS_B)): $(BUILD)/%_b/touchup.odb: $(BUILD)/%_b/eco.odb lib/touchup.tcl \
+  lib/touchup_repair.tcl lib/repair.tcl %/route.tcl %/eco_b.tcl %/func_b.sdc
+	@echo "== stepping B touch-up of $*"
+	LEVEL=$* TOUCHUP_STEPPING=b $(OPENROAD_RUN) -log $(@D)/touchup.log lib/touchup.tcl > $@.out 2>&1 || { grep -E -A3 "^Error|ERROR" $@.out | tail -8; false; }
+	@cat $(@D)/touchup.json
+$(addsuffix /touchup2.odb,$(LEVELS_B)): $(BUILD)/%_b/touchup2.odb: $(BUILD)/%_b/touchup.odb lib/touchup.tcl \
+  lib/touchup_repair.tcl lib/repair.tcl %/route.tcl %/eco_b.tcl %/func_b.sdc
+	@echo "== stepping B closing touch-up of $*"
+	LEVEL=$* TOUCHUP_STEPPING=b TOUCHUP_FROM=touchup TOUCHUP_TO=touchup2 TOUCHUP_ONLY_IF_FAILING=1 $(OPENROAD_RUN) -log $(@D)/touchup2.log lib/touchup.tcl > $@.out 2>&1 || { grep -E -A3 "^Error|ERROR" $@.out | tail -8; false; }
+	@cat $(@D)/touchup2.json
+
 # Netlist, DEF and parasitics
-$(addsuffix /final.odb,$(LEVELS_B)): $(BUILD)/%_b/final.odb: $(BUILD)/%_b/eco.odb lib/final_b.tcl lib/views.tcl \
-  %/func_b.sdc
+$(addsuffix /final.odb,$(LEVELS_B)): $(BUILD)/%_b/final.odb: $(BUILD)/%_b/touchup2.odb lib/final_b.tcl lib/views.tcl \
+  %/func_b.sdc %/route.tcl
 	@echo "== stepping B views of $*"
 	LEVEL=$* $(OPENROAD_RUN) -log $(@D)/final.log lib/final_b.tcl > $@.out 2>&1 || { grep -E -A3 "^Error|ERROR" $@.out | tail -8; false; }
 	@cat $(@D)/final.json

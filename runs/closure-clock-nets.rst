@@ -131,9 +131,61 @@ The top's sign-off on this layout (``signoff run signoff/pdd_top.toml``, same cl
 Flat timing found the same endpoint (func and shift FF hold -6.0 ps) and passed at SS (setup +2.0 ps, hold +2.0 ps); the scan shift passed through all 20 chains.
 The second touch-up round read hold at +5.1 ps before it routed its changed nets again, so the miss came with that route, and no scripted step ran after it.
 
+Where the top's last pins came from
+-----------------------------------
+
+The top of ``8fa718b`` was probed stage by stage in the same scratch build (``probe`` script in a scratch folder: every clock-network pin at SS, on placement estimates for the tree stage, global-route estimates, and each stage's own extracted parasitics after it):
+
+======================  ===================  ==================
+stage                   pins over 60 ps      worst (ps)
+======================  ===================  ==================
+tree (cts)              14 (7 sinks)         142.8
+global route            23 (5 sinks)         81.2
+detailed route          47 (8 sinks)         113.0
+post-route repair       51 (12 sinks)        125.4
+touch-up, round 1       41                   130.4
+touch-up, round 2       42                   98.8
+final                   42                   98.8
+======================  ===================  ==================
+
+The net-by-net read (driver, its place, the load's place, fanout, the driver's own output transition) gave four causes:
+
+- Weak drivers. ``clkbuf_leaf_7_clk_port_root_regs`` (BUFx8) read 79.9 ps at its own output, driving two group buffers about 60 and 70 um away; ICGx4 gates read 63 to 72 ps at their outputs. No split can bring a load under 60 ps while the driver's own output is over it.
+- Groups with far members. Halving a slow net once by the longer side of its loads' box left ``clk_group_31`` and ``clk_group_32`` (BUFx12f) with registers at both ends of a 170 um net: 82.7 and 142.8 ps at the far registers at the tree stage.
+- A stale estimate between passes. With a debug print inside the pass loop, the pins of a net that the previous pass had split all read 15.2 ps (no wire), and the same pins read 98.5 ps once the constraints were read again; so a net that a split left slow was never split again, in this run or in ``8fa718b``'s.
+- The touch-up's clock step put a group's buffer at the group's centre: for a lone register far from its driver, the long wire stood in front of the new buffer, whose input read 130.4 ps (``clkbuf_split_219578/A``), and the second round then split that net again.
+
+The routed wires add more on top: the detailed route put 10 to 15 ps on the column's long clock nets over the global-route estimate, and the post-route repair's fresh route (after its hold buffers) another 5 to 15 ps.
+
+The top's hold miss is the same story: the capture register ``g_drive[3].u_drive.cfg_nodes[0]`` hung on ``clk_group_32``, 139 um from its group buffer, and the two touch-up rounds put two buffers in front of its clock pin (``clkbuf_split_219578``, then ``slewbuf_split_519653``), 94 ps at FF, which the second round's hold step timed on estimates only.
+
+Fixes (``5377933``)
+-------------------
+
+- Tree stage: a slow net's driver first steps up its ladder (BUFx4 to BUFx16f, ICGx1 to ICGx5); a net whose driver is at the top is halved, and each half that spans more than the sink cluster's diameter (30 um) is halved again; the constraints are read again before each pass's estimate. Aims on placement estimates: 45 ps at the top, 50 ps in the lane. The top's column buffer, which drives the four lane feeds, is a BUFx24.
+- Touch-up: a group of clock sinks far from its net's driver gets its buffer halfway.
+- A closing touch-up round (``touchup3``) after the second: where the second round's routed wires meet setup, hold and the limits, the layout is kept as it stands; otherwise it runs a full round on them.
+
+Judged at global route, on ``8fa718b``'s placements (the top with that run's lane views), clock-network pins over 60 ps at SS:
+
+===========================================  ===================  ==================
+run                                          top                  lane
+===========================================  ===================  ==================
+``8fa718b``                                  23 (81.2 ps)         9 (64.8 ps)
+sizing and compact groups, aim 45 / 50       4 (71.2 ps)          0 (57.7 ps)
+the same, aim 55 (top)                       19 (80.9 ps)
+with the re-read, aim 55                     12 (72.4 ps)         9 (67.1 ps)
+with the re-read, aim 45 (top)               2 (64.6 ps)
+===========================================  ===================  ==================
+
+The lane's row at 50 ran without the re-read, which came after it; the lane at 50 with the re-read was not run before the commit. The rows with the re-read also carry the top's BUFx24 column buffer.
+Setup at global route is led at the top by port paths (``s_axis_tvalid`` into a clock gate's enable, lane 1's ``scan_out`` to its port) whose budgets count from the register nearest the mean arrival, picked when the constraints are read on unloaded wires at that stage; between runs the picked register moved by up to 55 ps, so global-route setup on port paths did not rank these runs.
+Among register-to-register paths, the worst was lane 1's ``scan_in`` from the top: +20.6 ps on ``8fa718b``, -26.1 ps at aim 45 and -41.3 ps at aim 55 with the re-read; the routed repair stages take these up.
+The closing round was tried on the lane of ``8fa718b``, which it kept as it stood (setup +2.0 ps, hold +8.0 ps on the second round's wires).
+
 What is open
 ------------
 
-- The top's one hold endpoint at FF (-6.0 ps), which needs a hold step after the last route, and both levels' sign-off on the new tree at one commit, from a clean checkout.
-- Two lane pins and 42 top pins over 60 ps at SS. The split adds a level on some branches only, which costs the lane's setup and hold; a split that keeps every branch of a tree at the same depth, or smaller clusters at the tree builder's last level, are the next candidates.
-- The tree stage's aim is judged on placement estimates; the routed figures run up to 30 ps higher on the top's long nets.
+- Both levels' sign-off on this tree at one commit, from a clean checkout (the clean build of ``5377933`` started at 09:16; its figures follow in ``runs/signoff-clean-build.rst``).
+- The split still adds a level on some branches only; a split that keeps every branch of a tree at the same depth, or smaller clusters at the tree builder's last level, would remove that skew at its cause.
+- The tree stage's aim is judged on placement estimates; the detailed route and the post-route repair's fresh route add 15 to 30 ps on the top's long column nets. Routing the clock nets first, with a non-default rule, is the cause-level fix that was not tried.

@@ -70,10 +70,36 @@ The clock pins are those of stepping A's tree, which ``runs/closure-clock-nets.r
 
 For the next ECO run: take the wires off every net whose shapes cross a new, resized or moved cell, not only the nets on its pins; aim the transition repair inside 80 ps by the margin that routing adds (about 25 ps here); and route in a fresh session after a DRT-1231 stop, as the aborted route leaves its state behind.
 
+Third trial: every data net routed afresh, then a touch-up
+----------------------------------------------------------
+
+The ECO of ``5377933`` routes every data net afresh along the global routes that it holds from its start, and keeps stepping A's clock wires except on changed cells; its transition repair aims 20% inside 80 ps.
+It ran at 3 threads in a scratch folder on the lane of ``8fa718b`` (stepping A's layout with the split clock tree, setup +2.0 ps), and a touch-up on its routed result followed with the flow as committed after ``5377933`` (4 threads).
+
+==========================================  ====================  ====================  ====================  ====================
+Lane (SS and FF, B's 10 ps hold uncertainty)  A, B's constraints  ECO, before routing   ECO, routed            touch-up, routed
+==========================================  ====================  ====================  ====================  ====================
+Setup WNS / TNS                             +1.96 ps / 0          +1.51 ps / 0          -3.55 ps / -12.4 ps   +1.76 ps / 0
+Hold WNS SS / FF                            +14.74 / +4.00 ps     +21.47 / +4.63 ps     +19.51 / +2.93 ps     +8.0 ps (worst)
+Data nets over 80 ps (worst)                1,401 (119.4 ps)      13 (109.5 ps)         160 (97.8 ps)         34
+Route violations                                                                        0                     0
+==========================================  ====================  ====================  ====================  ====================
+
+The ECO added 398 cells (split buffers and delay cells at capture pins), resized 1,319 and moved 416 (0.37% of 112,941 placed cells); the route of 99,833 data nets and 4,893 changed nets took 67 minutes at 3 threads and ended with no violation, where the second trial had stopped at 809.
+The fresh wires took setup to -3.55 ps and left 160 data nets over 80 ps that the estimates had not shown.
+
+The touch-up's first version (its A steps with B's constraints) sized 130 drivers at once, which cost 10.9 ps of setup and was taken back whole; its split step then put 729 buffers in, and taking them back left those nets on placement estimates, at -37.8 ps of setup.
+It now keeps each driver's size-up only if setup holds (127 kept, 3 given back), and its split step and clock step are off for B, since the tree is frozen and a split cannot be taken back cleanly.
+Its first round took setup from -3.55 to +1.76 ps with hold at +8.0 ps, routed 554 nets again with no violation, and left 174 pins on 34 nets over 80 ps: their drivers are at their largest size, or a larger one costs setup.
+A closing round found the same 34 nets and sized 2 more drivers; it was stopped during its route, to keep memory for the clean build beside it, so its routed figures do not exist. A split of those nets, each kept only if setup holds, is the next step.
+
+The first version of the touch-up also stopped at legalization (DPL-0036), since the ECO fills its rows: the touch-up now takes the fill out, and ``final_b.tcl`` fills again.
+
 What failed or is open
 ----------------------
 
-- Detailed routing stopped twice after its second pass with DRT-1231 (a pin without an access point) on ``u_post.row_record[7][3]$_DFF_P_/SI``, a net that the ECO had not touched. The step that takes such nets' wires off and routes again reads the router's message; its first version missed it, and the corrected one has not run.
+- Detailed routing stopped twice after its second pass with DRT-1231 (a pin without an access point) on ``u_post.row_record[7][3]$_DFF_P_/SI``, a net that the ECO had not touched, in the second trial; the third trial, which routes every data net afresh, did not stop.
+- 34 data nets over 80 ps after the B touch-up on the lane (third trial); the top's ECO and both levels' B sign-off have not run on a layout with this touch-up.
 - The 27 clock-tree pins are clock buffer inputs and one clock gate output at 94 to 117 ps at SS. OpenSTA judges them against the 80 ps design limit, not the 60 ps clock limit, and the frozen tree cannot be changed to meet it.
 - 11 data nets stay over 80 ps: the driver is at its largest size, or a split would cost setup.
 - Not run: shift mode, TT, the routed figures, ``final_b.tcl``, the GDS, the B views, ``top-b`` and the B sign-off (``signoff/pdd_lane_b.toml``, ``signoff/pdd_top_b.toml``).

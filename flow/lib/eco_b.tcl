@@ -542,9 +542,9 @@ step_done fill
 # Report on the new wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco.spef
+write_spef $build_dir/eco_after.spef
 foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/eco.spef
+  read_spef -corner $corner $build_dir/eco_after.spef
 }
 set after [report_state after]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build_dir/eco_setup.rpt

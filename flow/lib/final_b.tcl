@@ -4,11 +4,17 @@ source [file dirname [info script]]/setup.tcl
 source $flow_dir/lib/objects.tcl
 source $flow_dir/lib/views.tcl
 
-# Open the filled ECO layout in the level's B folder
+# Open the ECO's touched-up layout in the level's B folder
 set build_dir ${build_root}/${level}_b
-read_db $build_dir/eco.odb
+read_db $build_dir/touchup2.odb
 read_corner_views {SS FF}
 set_flow_rules
+
+# Fill the rows, which the touch-up left empty
+source $flow_dir/$level/route.tcl
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
 
 # Write the views before extraction, which drops the router's patches
 write_level_views

@@ -117,12 +117,12 @@ proc write_figures {name figures} {
 }
 
 # Open a routed stage with both corners for repair
-proc open_routed_stage {name} {
+proc open_routed_stage {name {sdc func.sdc}} {
   global build_dir flow_dir level
   read_db $build_dir/$name.odb
   read_corner_views {SS FF}
   set ::clock_tree_built 1
-  read_checked_sdc $flow_dir/$level/func.sdc
+  read_checked_sdc $flow_dir/$level/$sdc
   set_flow_rules
   set_propagated_clock [all_clocks]
 }

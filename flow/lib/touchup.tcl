@@ -13,6 +13,26 @@ source $flow_dir/$level/clock.tcl
 # Take the post-route database, or the last round's with TOUCHUP_FROM
 set touchup_from [expr {[info exists ::env(TOUCHUP_FROM)] ? $::env(TOUCHUP_FROM) : "eco"}]
 set touchup_to [expr {[info exists ::env(TOUCHUP_TO)] ? $::env(TOUCHUP_TO) : "touchup"}]
+set touchup_sdc func.sdc
+
+# Stepping B: the touch-up works on the ECO's routed layout in the level's B folder, with B's constraints
+# The ECO routes every data net afresh, and on the lane's trial its routed wires left 160 data nets over 80 ps and
+# setup at -3.6 ps that its estimates had not shown. The frozen clock tree takes no buffer and keeps its sizes: the
+# clock step is off, and so is the split step. Each driver's size-up is kept only if it holds setup: sized all at
+# once, 130 drivers cost 10.9 ps of setup and were all taken back, and the split step's 729 buffers, taken back,
+# left the nets that they had split on placement estimates (setup -37.8 ps, from +3.1).
+if {[info exists ::env(TOUCHUP_STEPPING)] && $::env(TOUCHUP_STEPPING) eq "b"} {
+  source $flow_dir/$level/eco_b.tcl
+  set build_dir ${build_root}/${level}_b
+  set touchup_sdc func_b.sdc
+  set touchup_hold_margin_ps $eco_b_hold_margin_ps
+  unset -nocomplain touchup_clock_slew_ps touchup_split_slew_ps
+  set ::touchup_keep_clock_tree 1
+  set ::touchup_gate_each_driver 1
+  # The ECO fills its rows; the touch-up takes the fill out, so that new and resized cells find room (with the fill
+  # in, its hold buffers stopped legalization, DPL-0036), and the B views' stage fills again.
+  set touchup_remove_fill 1
+}
 
 # Open the post-route database
 # With touchup_ports_on_extracted_clock set, the constraints are read only after the extracted parasitics
@@ -25,9 +45,12 @@ if {$touchup_ports_on_extracted_clock} {
   read_corner_views {SS FF}
   set_flow_rules
 } else {
-  open_routed_stage $touchup_from
+  open_routed_stage $touchup_from $touchup_sdc
 }
 set block [ord::get_db_block]
+if {[info exists touchup_remove_fill]} {
+  remove_fillers
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

@@ -1,6 +1,6 @@
 # Touch-up repair on an open routed block (sourced by touchup.tcl)
 #
-# Needs: block, build_dir, flow_dir, level, platform_dir, touchup_hold_margin_ps, touchup_setup_margin_ps,
+# Needs: block, build_dir, flow_dir, level, platform_dir, touchup_sdc, touchup_hold_margin_ps, touchup_setup_margin_ps,
 # touchup_ports_on_extracted_clock, detail_route_iterations, the parasitics that the post-route repair extracted
 # (${touchup_from}_after.spef), touchup_from and touchup_to, the procedures of repair.tcl, and save_stage,
 # write_figures, placement_of, record_placement and legalize_changed_cells. Routing layers and adjustments are set.
@@ -20,7 +20,7 @@ if {[info exists ::env(TOUCHUP_ONLY_IF_FAILING)] && $::env(TOUCHUP_ONLY_IF_FAILI
   }
   if {$touchup_ports_on_extracted_clock} {
     set ::clock_tree_built 1
-    read_checked_sdc $flow_dir/$level/func.sdc
+    read_checked_sdc $flow_dir/$level/$touchup_sdc
     set_propagated_clock [all_clocks]
   }
   set setup_ns [expr {[sta::worst_slack_cmd max] * 1e9}]
@@ -70,7 +70,7 @@ foreach corner {SS FF} {
 # 19 ps after the mean once extracted, so the touch-up passed an output path that sign-off failed by 5.8 ps.
 if {$touchup_ports_on_extracted_clock} {
   set ::clock_tree_built 1
-  read_checked_sdc $flow_dir/$level/func.sdc
+  read_checked_sdc $flow_dir/$level/$touchup_sdc
   set_propagated_clock [all_clocks]
 }
 set before [dict create \
@@ -151,6 +151,8 @@ proc size_up_slow_drivers {margin_percent} {
     set pin [get_pins -quiet [lindex $line 0]]
     if {$pin eq ""} continue
     set net [get_nets -of_objects $pin]
+    # Stepping B's tree is frozen: its drivers keep their sizes.
+    if {[info exists ::touchup_keep_clock_tree] && [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
     set aim [expr {[lindex $line 1] * (1.0 - $margin_percent / 100.0)}]
     if {![dict exists $aims [get_full_name $net]] || $aim < [lindex [dict get $aims [get_full_name $net]] 1]} {
       dict set aims [get_full_name $net] [list $net $aim]
@@ -165,10 +167,23 @@ proc size_up_slow_drivers {margin_percent} {
     set inst [sta::sta_to_db_inst $cell]
     set before [$inst getMaster]
     set slew_before [net_slew $net]
+    if {[info exists ::touchup_gate_each_driver]} {
+      lassign [setup_figures] wns_before tns_before
+    }
     while {[net_slew $net] > $aim} {
       set master [stronger_master [$inst getMaster]]
       if {$master eq ""} break
       replace_cell $cell $master
+    }
+    # With touchup_gate_each_driver set, a driver whose new size costs setup gets its old size back
+    if {[info exists ::touchup_gate_each_driver] && [$inst getMaster] ne $before} {
+      lassign [setup_figures] wns tns
+      if {$wns < min($wns_before, 0.0) - 0.1 || $tns < $tns_before - 0.1} {
+        replace_cell $cell [$before getName]
+        puts [format "Touch-up: %s kept as %s, its size-up cost setup (WNS %.1f to %.1f ps)" [$inst getName] \
+          [$before getName] $wns_before $wns]
+        continue
+      }
     }
     if {[$inst getMaster] ne $before} {
       incr sized
@@ -264,10 +279,14 @@ proc split_slow_nets {aim_ps clock_aim_ps data_buffer clock_buffer} {
   foreach pin [get_pins -hierarchical *] {
     if {[get_property $pin direction] ne "input"} continue
     if {[dict exists $register_clocks [get_full_name $pin]]} continue
-    if {[get_property $pin slew_max] <= $aim_ps} continue
+    # Each pin is held to its own net's aim: tested first against the data aim, a clock pin between the clock aim
+    # and the data aim was never split (the lane of 5377933 kept clkbuf_group_17/A at 61.5 ps at SS).
+    set slew [get_property $pin slew_max]
+    if {$slew <= min($aim_ps, $clock_aim_ps)} continue
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} continue
-    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK" && [get_property $pin slew_max] <= $clock_aim_ps} continue
+    set clock [expr {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"}]
+    if {$slew <= ($clock ? $clock_aim_ps : $aim_ps)} continue
     dict lappend nets [get_full_name $net] $pin
   }
   set count 0
