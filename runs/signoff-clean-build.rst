@@ -105,3 +105,53 @@ At ``b2db853`` (the pending row removed, the assertion waiting for a reset), ``s
 ``gatesim`` passed 24 of 24 items and ``drc`` found 0 violations on 546 windows. The run wrote the top's rows of ``runs/signoff.csv``.
 The bench, coverage and mutant checks that CI runs at the top with the lane as RTL passed at ``b2db853`` too.
 The lane's sign-off was not run again at ``b2db853``; its assertion change only weakens a simulation check.
+
+Clean build of ``5377933`` (split clock tree)
+=============================================
+
+One ``make -k -j2 signoff THREADS=7 LANE_THREADS=14`` from a fresh clone of ``5377933`` in a scratch folder, with ``build/`` on a new folder, started at 09:16 and left to run without any change to the clone.
+``5377933`` carries the tree stage of ``runs/closure-clock-nets.rst`` (clock drivers sized up their ladder, groups halved until compact, the constraints read again between passes, aims of 50 ps in the lane and 45 ps at the top), the touch-up's halfway rule for clock-sink groups and the closing touch-up round.
+Scratch trials ran beside it at 2 to 4 threads, which slowed its detailed routes (the top's took 24 minutes, against 14 alone).
+
+Lane
+----
+
+==========================  =========================================
+Stage                       clean build (``5377933``)
+==========================  =========================================
+global route                WNS -47.8 ps, TNS -36.69 ns, hold -13.0 ps
+post-route repair           WNS -18.4 ps, TNS -0.658 ns, hold -1.3 ps
+touch-up, round 1           WNS +0.9 ps, hold +8.1 ps
+touch-up, round 2           WNS +3.1 ps, hold +8.1 ps (3 cells changed)
+closing round               kept as it stood (nothing failed)
+final                       WNS +3.1 ps at SS, hold +8.1 ps at FF
+==========================  =========================================
+
+Clock-network pins over 60 ps at SS (own probe): 1 at detailed route (60.3 ps), 1 after the post-route repair and in the final layout (``clkbuf_group_17/A``, 61.5 ps), against 167 in the clean build of ``df1ec4f`` and 2 in the scratch lane of ``8fa718b``.
+
+::
+
+   SIGNOFF PASS pdd_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SCAN PASS pdd_lane: 4 chains, lengths 2581 to 2582, 0 failed
+   PASS  utilization: 52.6% of 60059 um2 own core (cells 13346, memories 18258 um2), target 52% within 1 points
+   PASS  slvt: 2.65% (2757 of 104156 cells, taps left out), limit 25%
+   PASS  hold-buffers: 4.25% (7761 buffers, 567.2 of 13346 um2 standard-cell area), limit under 10%
+   FAIL  clock-transition: 1 of 14713 clock pins over 60 ps at SS, worst 61.5 ps, ... worst pins clkbuf_group_17/A 61.5
+   TARGETS FAIL pdd_lane: 1 failed, 0 pending
+
+Sign-off's figures: setup +3.1 ps (func SS), hold +8.1 ps (FF), clock slew at the sinks 33.2 ps, port registers within 40.6 ps of the mean, IR drop 0.275%, 89.1 mW on the workload, 0 DRC and router violations, 104,156 placed cells.
+
+The one pin over 60 ps stayed because the touch-up's split step tested every pin against the data aim (120 ps in the lane) before the clock aim (58 ps), so no clock pin between the two was ever split.
+``5d72f75`` holds each pin to its own net's aim. Its first touch-up round, run in a scratch folder on this build's post-route database (2 threads), split that net (61.5 to 35.5 ps at the pins, BUFx4 halfway), repaired the hold that the split took to +1.0 ps, and ended with setup +1.9 ps, hold +8.1 ps and no clock-network pin over 60 ps at SS (worst 57.1 ps) on its routed wires; the later rounds, the lane's sign-off and the top on that lane were not run.
+
+Top
+---
+
+The top's layout went through its tree (WNS -46.3 ps, hold +15.3 ps on estimates), global route (WNS -68.6 ps, port paths read on unloaded clock wires; 4 clock-network pins over 60 ps at SS, worst 68.0 ps at ``clkbuf_feed_0/A``), detailed route and post-route repair (WNS -71.3 ps with the constraints read before the parasitics; -23.4 ps with them read after, as the touch-up and sign-off read them, led by ``s_axis_tvalid`` into a clock gate's enable and the top's scan registers into lane 1's ``scan_in``).
+The touch-up's first round took setup from -23.2 to +3.1 ps by sizing, moved 3 clock sinks at up to 67.2 ps to a buffer of their own, split 90 data nets and repaired hold again, and then stopped in its detailed route at 12:55, two minutes into the route of its 312 changed nets::
+
+   [ERROR DRT-1231] Pin u_ingress.load_last\[7\]$_DFF_P_/D does not have access point
+   Error: touchup.tcl, 35 DRT-1231
+
+``make -k`` had nothing left that did not need the top's layout, so the run ended there: no top sign-off, flat timing, top scan or top targets, and no stepping B.
+The touch-up now routes through the same retry as stepping B's ECO (``route_in_detail`` in ``flow/lib/repair.tcl``): the named pin's net loses its wires and the route runs again, up to three times.

@@ -503,31 +503,8 @@ foreach net [$block getNets] {
 }
 puts "ECO B: $fresh more data nets routed afresh"
 
-# Route in detail
-# On the lane the route stopped after its second pass with DRT-1231, a pin without an access point on a net that the
-# ECO had not touched. The named pin's net then loses its wires and the route runs again, up to three times.
-# The router's messages are copied into a string, since the log file did not yet hold the message when it was read.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1 \
-    -droute_end_iter $detail_route_iterations} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} break
-  set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-  if {$attempt > 3 || ![string match "*DRT-1231*" $message] || ![llength $found]} {
-    error $message
-  }
-  set pin [lindex $found end]
-  set inst [$block findInst [string range $pin 0 [string last / $pin]-1]]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ ""} [string range $pin 0 [string last / $pin]-1]]]
-  }
-  set net [[$inst findITerm [string range $pin [string last / $pin]+1 end]] getNet]
-  puts "ECO B: route stopped on $pin, net [$net getName] routed again"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+# Route in detail, routing again the nets of pins that the router cannot reach (DRT-1231)
+route_in_detail $build_dir/eco_drc.rpt $detail_route_iterations "ECO B"
 step_done route
 
 # Fill the rows again

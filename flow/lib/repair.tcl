@@ -52,3 +52,36 @@ proc pin_location {pin} {
   set box [[sta::sta_to_db_pin $pin] getBBox]
   return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
+
+# Route in detail, taking the wires off a net whose pin the router finds no access to, and routing again
+# An incremental detailed route on a routed block can stop with DRT-1231 (a pin without an access point) on a net that
+# the change did not touch: stepping B's lane ECO stopped so twice, and the top's first touch-up round of the clean
+# build of 5377933 once (u_ingress.load_last[7]/D). The named pin's net loses its wires and the route runs again, up
+# to three times. The router's messages are copied into a string, since the log file did not yet hold the message
+# when it was read.
+proc route_in_detail {drc_report iterations label} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $iterations} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return [expr {$attempt - 1}]
+    }
+    set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {$attempt > 3 || ![string match "*DRT-1231*" $message] || ![llength $found]} {
+      error $message
+    }
+    set pin [lindex $found end]
+    set inst [$block findInst [string range $pin 0 [string last / $pin]-1]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} [string range $pin 0 [string last / $pin]-1]]]
+    }
+    set net [[$inst findITerm [string range $pin [string last / $pin]+1 end]] getNet]
+    puts "$label: route stopped on $pin, net [$net getName] routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+

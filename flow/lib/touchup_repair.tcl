@@ -386,7 +386,7 @@ dict for {name net} $touched {
 }
 puts "Touch-up: $changed_cells new, resized or moved cells; [dict size $touched] nets to route again ($destroyed still had wires)"
 global_route -end_incremental -congestion_report_file $build_dir/congestion_${touchup_to}.rpt
-detailed_route -output_drc $build_dir/${touchup_to}_drc.rpt -verbose 1 -droute_end_iter $detail_route_iterations
+route_in_detail $build_dir/${touchup_to}_drc.rpt $detail_route_iterations Touch-up
 check_placement -verbose
 
 # Save before extraction, which drops the router's patches
