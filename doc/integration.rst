@@ -213,7 +213,8 @@ What is not signed off
 
 The block is not signed off yet, at either stepping.
 The README's status table gives every target against its measured result and run.
-The clock-net transition limit of 60 ps is not met inside the clean build's trees, which the project's target check shows and sign-off does not judge; the new tree meets it on all but two lane pins and 42 top pins at SS, and the new top misses hold at FF on one endpoint by 6.0 ps.
+The clock-net transition limit of 60 ps is not met inside the clean build's trees, which the project's target check shows and sign-off does not judge.
+On the tree of the clean build of ``5377933`` the lane meets it on all but one pin (61.5 ps at SS) and passes sign-off; the top of that build stopped in its touch-up and has no sign-off yet.
 Stepping B's layouts, sign-off runs and hand-off views are not built yet.
 Its sign-off holds its data transitions to the 80 ps of its own constraints, while the locked limits that it shares with stepping A state 120 ps.
 Take the views of the latest ``make handoff`` as preliminary until the README reports SIGNOFF PASS at every level for the stepping that you use.

@@ -155,3 +155,10 @@ The touch-up's first round took setup from -23.2 to +3.1 ps by sizing, moved 3 c
 
 ``make -k`` had nothing left that did not need the top's layout, so the run ended there: no top sign-off, flat timing, top scan or top targets, and no stepping B.
 The touch-up now routes through the same retry as stepping B's ECO (``route_in_detail`` in ``flow/lib/repair.tcl``): the named pin's net loses its wires and the route runs again, up to three times.
+
+The top's touch-up was run again in a scratch folder from this build's post-route database, with the flow of ``52d30d1`` (the retry, and the split step holding clock pins to 58 ps) at 8 threads.
+Its first round met DRT-1231 on the same pin; no cell within 2 um of it had changed.
+The retry took the net's wires off (``_00660_``) and the route went on, but it ended its passes at 274 violations (107 shorts, 79 end-of-line keep-outs, 39 metal spacings), with setup -1.1 ps and hold +4.1 ps.
+The second round routed again the nets that those violations named and those it changed (186 nets); its split step, now holding clock pins to 58 ps, split 29 nets, two of them clock nets (the lanes' feed ``clk_blocks`` and a clock gate's output), lost 86.5 ps of setup and was taken back, and the take-back left -11.4 ps, since the restored nets were timed on estimates.
+So the in-session retry is not a fix for DRT-1231, and the top's split step holds clock pins to its data aim again (108 ps); the lane keeps 58 ps, which its own trial supports.
+The scratch run's later rounds were not awaited.

@@ -38,8 +38,9 @@ set touchup_clock_slew_ps 64
 set touchup_clock_buffer BUFx4_ASAP7_75t_R
 
 # Touch-up split step
-# Clock-net pins still over 58 ps at SS move to a buffer halfway along their net: the tree stage aims at 55 ps on
-# placement estimates, and 9 pins read 60 to 65 ps at global route. Data pins split only over the limit itself.
+# Clock-net pins still over 58 ps at SS move to a buffer halfway along their net: on the clean build of 5377933 one
+# pin read 61.5 ps after the post-route repair, and the first round split its net (35.5 ps), repaired hold and ended at
+# setup +1.9 ps, hold +8.1 ps, with no clock pin over 60 ps. Data pins split only over the limit itself.
 set touchup_split_slew_ps 120
 set touchup_split_clock_slew_ps 58
 set touchup_split_buffer BUFx4_ASAP7_75t_R

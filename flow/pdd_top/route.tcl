@@ -43,8 +43,10 @@ set touchup_clock_slew_ps 64
 set touchup_clock_buffer BUFx4_ASAP7_75t_R
 # Data pins still over 108 ps at SS after sizing (a driver at its largest size, a delay cell, the leaf wire in front
 # of a clock buffer: 12 pins over 120 ps in the fifth pass) move to a buffer halfway along their net. Pins on a clock
-# net move from 58 ps, inside the 60 ps clock limit: the tree stage aims at 55 ps on placement estimates, and routed
-# wires that detour leave a few over (10 pins at SS at global route).
+# net move only from 108 ps too: held to 58 ps, the second round on the clean build of 5377933 split 29 nets, two of
+# them clock nets (the lanes' feed clk_blocks and a clock gate's output), lost 86.5 ps of setup, and its take-back
+# left -11.4 ps (the restored nets timed on estimates). Until 5d72f75 no clock pin under the data aim was split at
+# either level, whatever this setting said.
 set touchup_split_slew_ps 108
-set touchup_split_clock_slew_ps 58
+set touchup_split_clock_slew_ps 108
 set touchup_split_buffer BUFx4_ASAP7_75t_R
