@@ -161,4 +161,5 @@ Its first round met DRT-1231 on the same pin; no cell within 2 um of it had chan
 The retry took the net's wires off (``_00660_``) and the route went on, but it ended its passes at 274 violations (107 shorts, 79 end-of-line keep-outs, 39 metal spacings), with setup -1.1 ps and hold +4.1 ps.
 The second round routed again the nets that those violations named and those it changed (186 nets); its split step, now holding clock pins to 58 ps, split 29 nets, two of them clock nets (the lanes' feed ``clk_blocks`` and a clock gate's output), lost 86.5 ps of setup and was taken back, and the take-back left -11.4 ps, since the restored nets were timed on estimates.
 So the in-session retry is not a fix for DRT-1231, and the top's split step holds clock pins to its data aim again (108 ps); the lane keeps 58 ps, which its own trial supports.
-The scratch run's later rounds were not awaited.
+The scratch run was stopped during its second round's route, to land this record.
+In the clean build's post-route database, 57 other nets have wires within 0.3 um of the pin's shape (13 of them on M2 and 28 on M3), so the pin sits in a crowded patch of the column; which of their wires takes its last access point was not traced.
