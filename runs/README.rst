@@ -257,3 +257,33 @@ The table lists every run by stage reached.
      - 0
      - 0
      - 267,161
+   * - lane, clean build of the split tree (``signoff-clean-build``)
+     - ``5377933``
+     - pdd_lane
+     - clean checkout to GDS (``make -k -j2 signoff``), full sign-off (SIGNOFF PASS), scan pass, four-state pass, targets (FAIL: 1 clock pin at 61.5 ps at SS)
+     - +0.0031
+     - 0
+     - +0.0081 (FF)
+     - 0
+     - 0
+     - 61,132
+   * - top, clean build of the split tree (``signoff-clean-build``)
+     - ``5377933``
+     - pdd_top
+     - stopped in the first touch-up round's detailed route (DRT-1231 on ``u_ingress.load_last[7]/D``); no sign-off, flat timing, scan or targets
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not reached
+   * - lane, stepping B third trial (``stepping-b-eco``)
+     - flow of ``5377933`` (ECO) and ``5d72f75`` (touch-up), on the lane of ``8fa718b``
+     - pdd_lane_b
+     - scratch ECO with every data net routed afresh (0 violations), then one B touch-up round: 34 data nets over 80 ps left; no B sign-off
+     - +0.0018
+     - 0
+     - +0.0080
+     - 0
+     - not run
+     - 61,132
