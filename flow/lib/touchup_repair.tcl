@@ -13,7 +13,15 @@
 # its own extracted wires is kept as it stands. A round's own changes are timed on estimates until they are routed:
 # the top's second round of 8fa718b read hold +5.1 ps before its route and -6.0 ps after it, on a register whose clock
 # had gained two split buffers, so the last round checks the routed result and mends it where it fails.
-if {[info exists ::env(TOUCHUP_ONLY_IF_FAILING)] && $::env(TOUCHUP_ONLY_IF_FAILING)} {
+# Time the last round's routed layout on its extracted parasitics, with placement estimates underneath for the nets
+# that the repair makes. The parasitics come from the file that the last stage wrote: an extraction in this session
+# alters the wiring, and detailed routing then finds kept nets' pins unvisited.
+# With touchup_ports_on_extracted_clock, the constraints are read on the extracted clock wires: the port budgets count
+# from the register nearest the mean clock arrival, which the constraints pick as they are read. Read before the
+# parasitics, they picked it from unloaded clock wires: in the lane's fourth pass a register 19 ps after the mean once
+# extracted, so the touch-up passed an output path that sign-off failed by 5.8 ps.
+proc time_last_round {} {
+  global build_dir touchup_from touchup_ports_on_extracted_clock flow_dir level touchup_sdc
   estimate_parasitics -placement
   foreach corner {SS FF} {
     read_spef -corner $corner $build_dir/${touchup_from}_after.spef
@@ -23,6 +31,10 @@ if {[info exists ::env(TOUCHUP_ONLY_IF_FAILING)] && $::env(TOUCHUP_ONLY_IF_FAILI
     read_checked_sdc $flow_dir/$level/$touchup_sdc
     set_propagated_clock [all_clocks]
   }
+}
+
+if {[info exists ::env(TOUCHUP_ONLY_IF_FAILING)] && $::env(TOUCHUP_ONLY_IF_FAILING)} {
+  time_last_round
   set setup_ns [expr {[sta::worst_slack_cmd max] * 1e9}]
   set hold_ns [expr {[sta::worst_slack_cmd min] * 1e9}]
   with_output_to_variable limits {
@@ -56,23 +68,8 @@ if {[info exists ::env(TOUCHUP_ONLY_IF_FAILING)] && $::env(TOUCHUP_ONLY_IF_FAILI
 global_route -congestion_report_file $build_dir/congestion_${touchup_to}_start.rpt -allow_congestion
 global_route -start_incremental
 
-# Time the routed layout on its extracted parasitics, with placement estimates underneath for the nets that the
-# repair makes. The parasitics come from the file that the post-route repair wrote: an extraction in this session
-# alters the wiring, and detailed routing then finds kept nets' pins unvisited.
-estimate_parasitics -placement
-foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/${touchup_from}_after.spef
-}
-
-# Read the constraints on the extracted clock wires
-# The port budgets count from the register nearest the mean clock arrival, which the constraints pick as they are
-# read. Read before the parasitics, they picked it from unloaded clock wires: in the lane's fourth pass a register
-# 19 ps after the mean once extracted, so the touch-up passed an output path that sign-off failed by 5.8 ps.
-if {$touchup_ports_on_extracted_clock} {
-  set ::clock_tree_built 1
-  read_checked_sdc $flow_dir/$level/$touchup_sdc
-  set_propagated_clock [all_clocks]
-}
+# Time the routed layout on its extracted parasitics and read the constraints on them
+time_last_round
 set before [dict create \
   wns_ns [expr {[sta::worst_slack_cmd max] * 1e9}] \
   hold_wns_ns [expr {[sta::worst_slack_cmd min] * 1e9}]]
