@@ -163,3 +163,12 @@ The second round routed again the nets that those violations named and those it 
 So the in-session retry is not a fix for DRT-1231, and the top's split step holds clock pins to its data aim again (108 ps); the lane keeps 58 ps, which its own trial supports.
 The scratch run was stopped during its second round's route, to land this record.
 In the clean build's post-route database, 57 other nets have wires within 0.3 um of the pin's shape (13 of them on M2 and 28 on M3), so the pin sits in a crowded patch of the column; which of their wires takes its last access point was not traced.
+
+A second scratch rerun (flow of ``da6c514`` at 10 threads, the top's split aim back at 108 ps) reproduced the stop exactly: 154 new, resized or moved cells, 312 nets to route again, DRT-1231 on the same pin.
+This time the route's retry saved the database after taking the wires off the pin's net (``_00660_``) and ended the session, and a fresh session read it, ran a full global route and ``detailed_route``: no DRT-1231, and the route ended with 0 violations after 11 minutes (13:50 to 14:01)::
+
+   Completing 100% with 15 violations.
+   Completing 100% with 0 violations.
+   EXPERIMENT: fresh route done
+
+So the route after a DRT-1231 stop belongs in a new session; the flow does not do that yet, and this routed database was not timed or carried further.

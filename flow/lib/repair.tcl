@@ -58,7 +58,8 @@ proc pin_location {pin} {
 # lane ECO stopped so twice on nets that it had not touched, and the top's first touch-up round of the clean build of
 # 5377933 once (u_ingress.load_last[7]/D). The named pin's net loses its wires and the route runs again, up to three
 # times. Both times the route went on in the same session, it ended with violations that no pass cleared (809 in B's
-# lane trial, 274 at the top), so this retry keeps a run going but is not yet a fix. The router's messages are copied
+# lane trial, 274 at the top), so this retry keeps a run going but is not yet a fix: in a scratch rerun of the top's
+# stop, the database saved after taking the wires off and routed in a fresh session ended with 0 violations. The router's messages are copied
 # into a string, since the log file did not yet hold the message when it was read.
 proc route_in_detail {drc_report iterations label} {
   set block [ord::get_db_block]

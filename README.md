@@ -60,7 +60,7 @@ The timing views are written without a driver on any input; the lane's views of 
 | timing views against flat timing | stated | lane of `8fa718b` within 7.7 ps at every port and corner | `make abstract-accuracy` | stated for the lane |
 | stepping B at both levels | SIGNOFF PASS | not signed off: lane trial at setup +1.8 ps, hold +8.0 ps, 34 data nets over 80 ps | `runs/stepping-b-eco.rst` (scratch) | open |
 
-Open items: the top touch-up's DRT-1231 on `u_ingress.load_last[7]/D` (in the scratch rerun no cell within 2 um of it had changed; a route in a fresh session after taking the net's wires off, or taking off the wires of the nets that cover the pin, are the candidates); then a clean `make signoff` at one commit (A at about 4 hours 40 minutes; start it first); the top's sign-off, flat timing, scan and targets on the new tree; the 34 lane data nets over 80 ps after stepping B's touch-up (a split gated net by net); the top's B ECO; the hand-off views of B; the two fixes that the lane's hold record proposes (`runs/closure-lane-hold-corners.rst`); planned repeaters for the profile nets at stepping B's 80 ps (DR15).
+Open items: the top touch-up's DRT-1231 on `u_ingress.load_last[7]/D` (in a scratch rerun, taking the net's wires off, saving and routing in a fresh session ended with 0 violations in 11 minutes, where the same-session retry left 274; the flow does not do that yet); then a clean `make signoff` at one commit (A at about 4 hours 40 minutes; start it first); the top's sign-off, flat timing, scan and targets on the new tree; the 34 lane data nets over 80 ps after stepping B's touch-up (a split gated net by net); the top's B ECO; the hand-off views of B; the two fixes that the lane's hold record proposes (`runs/closure-lane-hold-corners.rst`); planned repeaters for the profile nets at stepping B's 80 ps (DR15).
 The deviation of the strip-synchronous multihit rule from exact multihit stays open (`runs/dr1-multihit.rst`).
 
 ![Top congestion](runs/pdd_top_congestion.png)
