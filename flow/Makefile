@@ -106,26 +106,35 @@ $(BUILD)/%/eco.odb: $(BUILD)/%/routed.odb lib/eco.tcl %/route.tcl
 	LEVEL=$* $(OPENROAD_RUN) -log $(@D)/eco.log lib/eco.tcl > $@.out 2>&1 || { grep -E -A3 "^Error|ERROR" $@.out | tail -8; false; }
 	@cat $(@D)/eco.json
 
+# Run a touch-up round: $(1) is its environment, $(2) its log's name. A round that ends with exit code 3 stopped its
+# detailed route on a pin without an access point and saved its database (lib/touchup_route.tcl); it is routed on in
+# a fresh session.
+touchup_round = $(1) $(OPENROAD_RUN) -log $(@D)/$(2).log lib/touchup.tcl > $@.out 2>&1; status=$$?; \
+  if [ $$status -eq 3 ]; then \
+    $(1) TOUCHUP_RESUME=1 $(OPENROAD_RUN) -log $(@D)/$(2)_resume.log lib/touchup.tcl >> $@.out 2>&1; status=$$?; \
+  fi; \
+  [ $$status -eq 0 ] || { grep -E -A3 "^Error|ERROR" $@.out | tail -8; false; }
+
 # Touch-up repair on the routed wires, routing again only the nets that it changes
-$(BUILD)/%/touchup.odb: $(BUILD)/%/eco.odb lib/touchup.tcl lib/touchup_repair.tcl lib/repair.tcl %/route.tcl
+$(BUILD)/%/touchup.odb: $(BUILD)/%/eco.odb lib/touchup.tcl lib/touchup_repair.tcl lib/touchup_route.tcl lib/repair.tcl %/route.tcl
 	@echo "== touch-up repair of $*"
-	LEVEL=$* $(OPENROAD_RUN) -log $(@D)/touchup.log lib/touchup.tcl > $@.out 2>&1 || { grep -E -A3 "^Error|ERROR" $@.out | tail -8; false; }
+	$(call touchup_round,LEVEL=$*,touchup)
 	@cat $(@D)/touchup.json
 
 # A second touch-up round on the first round's wires
 # The top's first round left 3 hold endpoints at -9.2 ps and 12 pins over the transition limit, from its own clock
 # buffers and the post-route repair's hold buffers, which only its fresh wires showed.
-$(BUILD)/%/touchup2.odb: $(BUILD)/%/touchup.odb lib/touchup.tcl lib/touchup_repair.tcl lib/repair.tcl %/route.tcl
+$(BUILD)/%/touchup2.odb: $(BUILD)/%/touchup.odb lib/touchup.tcl lib/touchup_repair.tcl lib/touchup_route.tcl lib/repair.tcl %/route.tcl
 	@echo "== second touch-up of $*"
-	LEVEL=$* TOUCHUP_FROM=touchup TOUCHUP_TO=touchup2 $(OPENROAD_RUN) -log $(@D)/touchup2.log lib/touchup.tcl > $@.out 2>&1 || { grep -E -A3 "^Error|ERROR" $@.out | tail -8; false; }
+	$(call touchup_round,LEVEL=$* TOUCHUP_FROM=touchup TOUCHUP_TO=touchup2,touchup2)
 	@cat $(@D)/touchup2.json
 # The lane's first round on its split clock tree ended at -2.9 ps of setup, from -37.2 ps, once its changed nets were
 # routed again.
 # A closing round that runs only where the second round's routed wires fail setup, hold or a limit
 # The top's second round of 8fa718b read hold +5.1 ps before its route and -6.0 ps after it.
-$(BUILD)/%/touchup3.odb: $(BUILD)/%/touchup2.odb lib/touchup.tcl lib/touchup_repair.tcl lib/repair.tcl %/route.tcl
+$(BUILD)/%/touchup3.odb: $(BUILD)/%/touchup2.odb lib/touchup.tcl lib/touchup_repair.tcl lib/touchup_route.tcl lib/repair.tcl %/route.tcl
 	@echo "== closing touch-up of $*"
-	LEVEL=$* TOUCHUP_FROM=touchup2 TOUCHUP_TO=touchup3 TOUCHUP_ONLY_IF_FAILING=1 $(OPENROAD_RUN) -log $(@D)/touchup3.log lib/touchup.tcl > $@.out 2>&1 || { grep -E -A3 "^Error|ERROR" $@.out | tail -8; false; }
+	$(call touchup_round,LEVEL=$* TOUCHUP_FROM=touchup2 TOUCHUP_TO=touchup3 TOUCHUP_ONLY_IF_FAILING=1,touchup3)
 	@cat $(@D)/touchup3.json
 $(BUILD)/pdd_top/final.odb: $(BUILD)/pdd_top/touchup3.odb
 $(BUILD)/pdd_lane/final.odb: $(BUILD)/pdd_lane/touchup3.odb
@@ -241,14 +250,14 @@ $(addsuffix /eco.odb,$(LEVELS_B)): $(BUILD)/%_b/eco.odb: $(BUILD)/%/final.odb li
 
 # Touch-up of the ECO's routed wires with B's constraints, and a closing round only where they still fail
 $(addsuffix /touchup.odb,$(LEVELS_B)): $(BUILD)/%_b/touchup.odb: $(BUILD)/%_b/eco.odb lib/touchup.tcl \
-  lib/touchup_repair.tcl lib/repair.tcl %/route.tcl %/eco_b.tcl %/func_b.sdc
+  lib/touchup_repair.tcl lib/touchup_route.tcl lib/repair.tcl %/route.tcl %/eco_b.tcl %/func_b.sdc
 	@echo "== stepping B touch-up of $*"
-	LEVEL=$* TOUCHUP_STEPPING=b $(OPENROAD_RUN) -log $(@D)/touchup.log lib/touchup.tcl > $@.out 2>&1 || { grep -E -A3 "^Error|ERROR" $@.out | tail -8; false; }
+	$(call touchup_round,LEVEL=$* TOUCHUP_STEPPING=b,touchup)
 	@cat $(@D)/touchup.json
 $(addsuffix /touchup2.odb,$(LEVELS_B)): $(BUILD)/%_b/touchup2.odb: $(BUILD)/%_b/touchup.odb lib/touchup.tcl \
-  lib/touchup_repair.tcl lib/repair.tcl %/route.tcl %/eco_b.tcl %/func_b.sdc
+  lib/touchup_repair.tcl lib/touchup_route.tcl lib/repair.tcl %/route.tcl %/eco_b.tcl %/func_b.sdc
 	@echo "== stepping B closing touch-up of $*"
-	LEVEL=$* TOUCHUP_STEPPING=b TOUCHUP_FROM=touchup TOUCHUP_TO=touchup2 TOUCHUP_ONLY_IF_FAILING=1 $(OPENROAD_RUN) -log $(@D)/touchup2.log lib/touchup.tcl > $@.out 2>&1 || { grep -E -A3 "^Error|ERROR" $@.out | tail -8; false; }
+	$(call touchup_round,LEVEL=$* TOUCHUP_STEPPING=b TOUCHUP_FROM=touchup TOUCHUP_TO=touchup2 TOUCHUP_ONLY_IF_FAILING=1,touchup2)
 	@cat $(@D)/touchup2.json
 
 # Netlist, DEF and parasitics

@@ -56,12 +56,12 @@ proc pin_location {pin} {
 # Route in detail, taking the wires off a net whose pin the router finds no access to, and routing again
 # An incremental detailed route on a routed block can stop with DRT-1231 (a pin without an access point): stepping B's
 # lane ECO stopped so twice on nets that it had not touched, and the top's first touch-up round of the clean build of
-# 5377933 once (u_ingress.load_last[7]/D). The named pin's net loses its wires and the route runs again, up to three
-# times. Both times the route went on in the same session, it ended with violations that no pass cleared (809 in B's
-# lane trial, 274 at the top), so this retry keeps a run going but is not yet a fix: in a scratch rerun of the top's
-# stop, the database saved after taking the wires off and routed in a fresh session ended with 0 violations. The router's messages are copied
-# into a string, since the log file did not yet hold the message when it was read.
-proc route_in_detail {drc_report iterations label} {
+# 5377933 once (u_ingress.load_last[7]/D). The named pin's net loses its wires. With on_unreachable given, that command
+# is called with the pin (the touch-up saves its database and ends, to route in a fresh session: touchup_route.tcl);
+# without it the route runs again in the same session, up to three times. Both times the route went on in the same
+# session, it ended with violations that no pass cleared (809 in B's lane trial, 274 at the top). The router's
+# messages are copied into a string, since the log file did not yet hold the message when it was read.
+proc route_in_detail {drc_report iterations label {on_unreachable {}}} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
@@ -80,10 +80,14 @@ proc route_in_detail {drc_report iterations label} {
       set inst [$block findInst [string map {\\ ""} [string range $pin 0 [string last / $pin]-1]]]
     }
     set net [[$inst findITerm [string range $pin [string last / $pin]+1 end]] getNet]
-    puts "$label: route stopped on $pin, net [$net getName] routed again"
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    if {[llength $on_unreachable]} {
+      puts "$label: route stopped on $pin, net [$net getName] without wires"
+      {*}$on_unreachable $pin
+      error "$label: $on_unreachable returned"
+    }
+    puts "$label: route stopped on $pin, net [$net getName] routed again"
   }
 }
-

@@ -34,6 +34,15 @@ if {[info exists ::env(TOUCHUP_STEPPING)] && $::env(TOUCHUP_STEPPING) eq "b"} {
   set touchup_remove_fill 1
 }
 
+# A round whose detailed route stopped on a pin without an access point is routed on in a fresh session
+# (touchup_route.tcl): with TOUCHUP_RESUME set, the round's saved database is opened and only routed and reported.
+set touchup_resume [expr {[info exists ::env(TOUCHUP_RESUME)] && $::env(TOUCHUP_RESUME)}]
+set touchup_open $touchup_from
+if {$touchup_resume} {
+  set touchup_open ${touchup_to}_unrouted
+  source $build_dir/${touchup_to}_unrouted.tcl
+}
+
 # Open the post-route database
 # With touchup_ports_on_extracted_clock set, the constraints are read only after the extracted parasitics
 # (touchup_repair.tcl), so that the port budgets count from the same register as in sign-off.
@@ -41,11 +50,11 @@ if {![info exists touchup_ports_on_extracted_clock]} {
   set touchup_ports_on_extracted_clock 0
 }
 if {$touchup_ports_on_extracted_clock} {
-  read_db $build_dir/$touchup_from.odb
+  read_db $build_dir/$touchup_open.odb
   read_corner_views {SS FF}
   set_flow_rules
 } else {
-  open_routed_stage $touchup_from $touchup_sdc
+  open_routed_stage $touchup_open $touchup_sdc
 }
 set block [ord::get_db_block]
 if {[info exists touchup_remove_fill]} {
@@ -55,4 +64,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-source $flow_dir/lib/touchup_repair.tcl
+if {$touchup_resume} {
+  source $flow_dir/lib/touchup_route.tcl
+} else {
+  source $flow_dir/lib/touchup_repair.tcl
+}

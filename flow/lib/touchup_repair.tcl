@@ -382,29 +382,5 @@ dict for {name net} $touched {
   }
 }
 puts "Touch-up: $changed_cells new, resized or moved cells; [dict size $touched] nets to route again ($destroyed still had wires)"
-global_route -end_incremental -congestion_report_file $build_dir/congestion_${touchup_to}.rpt
-route_in_detail $build_dir/${touchup_to}_drc.rpt $detail_route_iterations Touch-up
-check_placement -verbose
-
-# Save before extraction, which drops the router's patches
-save_stage $touchup_to
-
-# Report on the new wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/${touchup_to}_after.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/${touchup_to}_after.spef
-}
-report_worst_slack -max
-report_worst_slack -min
-write_figures $touchup_to [dict create \
-  level $level \
-  cells_changed $changed_cells \
-  nets_rerouted [dict size $touched] \
-  wns_before_ns [dict get $before wns_ns] \
-  hold_wns_before_ns [dict get $before hold_wns_ns] \
-  wns_ns [expr {[sta::worst_slack_cmd max] * 1e9}] \
-  tns_ns [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
-  hold_wns_ns [expr {[sta::worst_slack_cmd min] * 1e9}] \
-  hold_tns_ns [expr {[sta::total_negative_slack_cmd min] * 1e9}]]
+set nets_rerouted [dict size $touched]
+source $flow_dir/lib/touchup_route.tcl
