@@ -26,9 +26,16 @@ if {[info exists ::env(TOUCHUP_STEPPING)] && $::env(TOUCHUP_STEPPING) eq "b"} {
   set build_dir ${build_root}/${level}_b
   set touchup_sdc func_b.sdc
   set touchup_hold_margin_ps $eco_b_hold_margin_ps
-  unset -nocomplain touchup_clock_slew_ps touchup_split_slew_ps
+  unset -nocomplain touchup_clock_slew_ps
   set ::touchup_keep_clock_tree 1
   set ::touchup_gate_each_driver 1
+  # The split step runs net by net: each split is kept only if setup holds above the touch-up's setup margin (or
+  # its old figure), so that the nets that no driver size reaches get a buffer where the path has room for it. The
+  # lane's B touch-up of the ECO trial left 34 data nets over 80 ps with the step off.
+  set touchup_split_slew_ps $eco_b_split_slew_ps
+  set touchup_split_clock_slew_ps $eco_b_split_slew_ps
+  set touchup_split_buffer $eco_b_split_buffer
+  set ::touchup_gate_each_split $touchup_setup_margin_ps
   # The ECO fills its rows; the touch-up takes the fill out, so that new and resized cells find room (with the fill
   # in, its hold buffers stopped legalization, DPL-0036), and the B views' stage fills again.
   set touchup_remove_fill 1

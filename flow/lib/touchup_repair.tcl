@@ -114,6 +114,12 @@ gated_step hold {repair_timing -hold -hold_margin $touchup_hold_margin_ps -max_b
 gated_step setup {repair_timing -setup -setup_margin $touchup_setup_margin_ps -repair_tns 100 -skip_gate_cloning \
   -skip_buffering -skip_buffer_removal -skip_pin_swap}
 
+# Whether one change cost setup: WNS fell under the guard (ps), or under its old figure where that was less, or TNS
+# fell, each by more than 0.1 ps
+proc costs_setup {wns_before tns_before wns tns guard_ps} {
+  return [expr {$wns < min($wns_before, $guard_ps) - 0.1 || $tns < $tns_before - 0.1}]
+}
+
 # Size up the drivers of data nets over the transition limit
 # The post-route repair mends transitions before its fresh route, which lengthens some nets afterwards. Sizing keeps
 # every wire where it is. Each driver is sized up one step at a time, until its net's pins are the margin (percent)
@@ -175,7 +181,7 @@ proc size_up_slow_drivers {margin_percent} {
     # With touchup_gate_each_driver set, a driver whose new size costs setup gets its old size back
     if {[info exists ::touchup_gate_each_driver] && [$inst getMaster] ne $before} {
       lassign [setup_figures] wns tns
-      if {$wns < min($wns_before, 0.0) - 0.1 || $tns < $tns_before - 0.1} {
+      if {[costs_setup $wns_before $tns_before $wns $tns 0.0]} {
         replace_cell $cell [$before getName]
         puts [format "Touch-up: %s kept as %s, its size-up cost setup (WNS %.1f to %.1f ps)" [$inst getName] \
           [$before getName] $wns_before $wns]
@@ -283,6 +289,8 @@ proc split_slow_nets {aim_ps clock_aim_ps data_buffer clock_buffer} {
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} continue
     set clock [expr {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"}]
+    # Stepping B's tree is frozen: its nets take no buffer.
+    if {$clock && [info exists ::touchup_keep_clock_tree]} continue
     if {$slew <= ($clock ? $clock_aim_ps : $aim_ps)} continue
     dict lappend nets [get_full_name $net] $pin
   }
@@ -306,11 +314,24 @@ proc split_slow_nets {aim_ps clock_aim_ps data_buffer clock_buffer} {
     set y [expr {($y + $driver_y) / 2}]
     set cell [expr {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK" ? $clock_buffer : $data_buffer}]
     set worst [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+    if {[info exists ::touchup_gate_each_split]} {
+      lassign [setup_figures] wns_before tns_before
+    }
     insert_buffer -buffer_cell $cell -net $net -load_pins $pins -location [list $x $y] \
       -buffer_name slewbuf_split_$count -net_name slewnet_split_$count
     # With one load pin the command ignores -net and its names, so the new buffer is found as the pins' driver.
     set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] \
       -filter "direction==output"]]
+    # With touchup_gate_each_split set, a split that costs setup is taken back at once
+    if {[info exists ::touchup_gate_each_split]} {
+      lassign [setup_figures] wns tns
+      if {[costs_setup $wns_before $tns_before $wns $tns $::touchup_gate_each_split]} {
+        remove_buffers [get_full_name $buffer]
+        puts [format "Touch-up: %s not split, its buffer cost setup (WNS %.1f to %.1f ps, TNS %.1f to %.1f ps)" \
+          $name $wns_before $wns $tns_before $tns]
+        continue
+      }
+    }
     set after [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
     set input [tcl::mathfunc::max {*}[lmap pin [get_pins -of_objects $buffer] {get_property $pin slew_max}]]
     puts [format "Touch-up: %d pins of %s at up to %.1f ps moved to %s (%s) at (%.1f, %.1f) um, now up to %.1f ps, buffer pins up to %.1f ps" \

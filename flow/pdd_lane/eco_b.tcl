@@ -16,6 +16,8 @@ set eco_b_setup_guard_ps 3
 # At 10%, the lane's routed trial went from 11 data nets over 80 ps on placement estimates to 90 once extracted.
 set eco_b_slew_margin 20
 set eco_b_split_buffer BUFx4_ASAP7_75t_R
+# The B touch-up splits, net by net, the data nets whose pins stay over this transition on the routed wires (ps)
+set eco_b_split_slew_ps 76
 
 # Moved cells, in percent of stepping A's placed standard cells
 set eco_b_moved_limit 3.0
