@@ -31,6 +31,10 @@ if {$touchup_resume} {
   route_in_detail $build_dir/${touchup_to}_drc.rpt $detail_route_iterations Touch-up
 } else {
   global_route -end_incremental -congestion_report_file $build_dir/congestion_${touchup_to}.rpt
+  # TOUCHUP_FORCE_FRESH_ROUTE takes the fresh session's path without a stop, to try that path on a routed database
+  if {[info exists ::env(TOUCHUP_FORCE_FRESH_ROUTE)] && $::env(TOUCHUP_FORCE_FRESH_ROUTE)} {
+    save_for_fresh_route "(none: TOUCHUP_FORCE_FRESH_ROUTE)"
+  }
   route_in_detail $build_dir/${touchup_to}_drc.rpt $detail_route_iterations Touch-up save_for_fresh_route
 }
 check_placement -verbose
