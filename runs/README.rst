@@ -287,3 +287,43 @@ The table lists every run by stage reached.
      - 0
      - not run
      - 61,132
+   * - lane, clean build with the fresh-session route (``signoff-clean-build``)
+     - ``4eb2bd0``
+     - pdd_lane
+     - clean checkout to GDS (``make -k -j2 signoff``), full sign-off (SIGNOFF PASS), scan pass, four-state pass, targets pass (worst clock pin 55.8 ps at SS)
+     - +0.0031
+     - 0
+     - +0.0083 (FF)
+     - 0
+     - 0
+     - 61,132
+   * - top, clean build with the fresh-session route (``signoff-clean-build``)
+     - ``4eb2bd0``
+     - pdd_top
+     - in its post-route stages when the session's record was written; no sign-off, flat timing, scan or targets recorded
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not reached
+   * - lane, forced fresh-session route (``signoff-clean-build``)
+     - flow of ``e9c7241``
+     - pdd_lane
+     - scratch touch-up round from the clean build's post-route database with ``TOUCHUP_FORCE_FRESH_ROUTE=1``: exit 3, resumed session routed, DRT-1231 in its third pass, stopped during the retry
+     - not reached
+     - not reached
+     - not reached
+     - not read
+     - not run
+     - 61,132
+   * - top trial, column side buffers (``closure-clock-nets``)
+     - flow of ``e9c7241`` with a side buffer on each half of ``clk_blocks`` (not in the flow)
+     - pdd_top
+     - scratch tree stage and global route from the clean build of ``4eb2bd0``'s placement: column net under 40 ps on estimates, WNS -24.7 ps and hold -39.9 ps at global route (clean build -4.8 / -20.1 ps)
+     - -0.0247 (GR)
+     - -0.0468 (GR)
+     - -0.0399 (GR)
+     - not read
+     - not run
+     - not reached

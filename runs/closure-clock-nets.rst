@@ -189,3 +189,25 @@ What is open
 - Both levels' sign-off on this tree at one commit, from a clean checkout (the clean build of ``5377933`` started at 09:16; its figures follow in ``runs/signoff-clean-build.rst``).
 - The split still adds a level on some branches only; a split that keeps every branch of a tree at the same depth, or smaller clusters at the tree builder's last level, would remove that skew at its cause.
 - The tree stage's aim is judged on placement estimates; the detailed route and the post-route repair's fresh route add 15 to 30 ps on the top's long column nets. Routing the clock nets first, with a non-default rule, is the cause-level fix that was not tried.
+
+Trial: a side buffer on each half of the top's column net
+---------------------------------------------------------
+
+In the clean build of ``4eb2bd0`` the top's tree stage read the column net ``clk_blocks`` at 51.3 to 52.0 ps at SS on placement estimates (its four loads, ``clkbuf_feed_0`` to ``_3``, 55 um north and south of ``clkbuf_blocks`` at (304.6, 112.3) um), above the stage's 45 ps aim; at global route in the clean build of ``5377933`` the same pins read up to 68.0 ps.
+A feed buffer's own net, 55 um to one load, read under 40 ps, so the branch wire with two loads at its end sets the figure, and a stronger column buffer (the BUFx24 of ``5377933``) cannot reach it.
+
+Tried in a scratch copy of the clean build's placed top (4 threads): a BUFx16f on each side of ``clkbuf_blocks``, halfway to that side's two feed buffers, so each branch wire halves and every lane gains the same level.
+
+=================================  ==========================  ==========================
+top                                clean build (``4eb2bd0``)    with side buffers
+=================================  ==========================  ==========================
+column net pins at SS (estimates)  51.3 to 52.0 ps             none over 40 ps
+worst clock pin (estimates)        56.4 ps (``wire17064/A``)   56.4 ps (same pin)
+clock tree stage WNS               -13.7 ps                    -31.2 ps
+global route WNS / TNS             -4.8 ps / -7.6 ps           -24.7 ps / -46.8 ps
+global route hold WNS / TNS        -20.1 ps / -0.81 ns         -39.9 ps / -2.31 ns
+=================================  ==========================  ==========================
+
+The worst setup path at the tree stage and at global route was lane 1's ``scan_out[6]`` output in both runs, 17.5 ps worse with the side buffers, about one buffer's delay; hold lost about 20 ps as well. Which hold paths moved, and why the chain (which aims the top's registers 74 ps short of the lanes' registers, an offset measured on ``5377933``'s routed top) did not absorb the new level, was not traced.
+The clock pins at global route were not read (the probe was stopped, its pin access was too slow beside the clean build).
+The trial is not in the flow. A side buffer with the chain's offset raised by the new level, or the column's branches routed on M6 and M7 with a non-default rule, are the next candidates; ``wire17064/A`` on the chain's net ``clk_chain_6`` (65 um from ``clkbuf_chain_6``) is a second pin over the aim in both runs.

@@ -172,3 +172,54 @@ This time the route's retry saved the database after taking the wires off the pi
    EXPERIMENT: fresh route done
 
 So the route after a DRT-1231 stop belongs in a new session; the flow does not do that yet, and this routed database was not timed or carried further.
+
+Clean build of ``4eb2bd0`` (fresh-session route after DRT-1231)
+================================================================
+
+One ``make -k -j2 signoff THREADS=7 LANE_THREADS=14`` from a fresh clone of ``4eb2bd0`` in a scratch folder, with ``build/`` on a new folder, started at 16:50 and left to run without any change to the clone.
+``4eb2bd0`` carries the split step that holds each pin to its own net's aim (``5d72f75``), the top's split aim of 108 ps for clock pins (``42b375b``) and the touch-up's route in a fresh session after a DRT-1231 stop (``touchup_route.tcl``: the round saves its database and ends with exit code 3, and the stage's recipe runs the round again with ``TOUCHUP_RESUME=1``).
+Scratch runs at 3 to 4 threads ran beside it (below), which slowed its top.
+
+Lane
+----
+
+==========================  =========================================
+Stage                       clean build (``4eb2bd0``)
+==========================  =========================================
+placement                   WNS -5.9 ps, utilization 50.8%
+clock tree                  WNS -3.7 ps, hold +12.2 ps (estimates)
+global route                WNS -49.3 ps, TNS -36.62 ns, hold -13.5 ps
+post-route repair           WNS -25.1 ps, TNS -0.669 ns, hold -2.3 ps
+touch-up, round 1           WNS -1.7 ps, hold +7.8 ps (289 cells changed, 849 nets routed again)
+touch-up, round 2           WNS +3.1 ps, hold +8.3 ps (6 cells changed, 23 nets)
+closing round               kept as it stood (nothing failed)
+==========================  =========================================
+
+No round stopped on DRT-1231, so the fresh-session path did not run in the lane.
+The first round split the net of ``clknet_4_0__leaf_clk_port_root_regs`` at 59.8 ps and ``_078166_`` at 60.3 ps (clock pins, 58 ps aim), the pins that ``5377933`` left at 61.5 ps.
+
+::
+
+   SIGNOFF PASS pdd_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Sign-off's figures: setup +3.1 ps (func SS), hold +8.3 ps (FF), clock slew at the sinks 32.1 ps, port registers within 41.3 ps of the mean, IR drop 0.28%, 89.1 mW on the workload, 0 DRC and router violations, 104,143 placed cells, utilization 52.6% of 61,132 um2.
+
+The fresh-session path, tried on the lane
+-----------------------------------------
+
+``TOUCHUP_FORCE_FRESH_ROUTE=1`` (``e9c7241``) takes the path without a router stop.
+It ran on a copy of this build's lane post-route database (scratch, flow of ``e9c7241``, 4 threads, the stage's own recipe through ``make``).
+The first session repaired as the clean build's first round did (289 cells changed, 849 nets), saved ``touchup_unrouted.odb`` with its figures and ended with exit code 3, and the recipe started the second session at once, which opened that database and ran a global route of every net and the detailed route::
+
+   Touch-up: detailed route stopped on (none: TOUCHUP_FORCE_FRESH_ROUTE); the database is saved for a route in a fresh session
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 1542.
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [INFO DRT-0199]   Number of violations = 71.
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [ERROR DRT-1231] Pin u_special.q1_begin_part\[0\]$_DFF_P_/D does not have access point
+   Touch-up: route stopped on u_special.q1_begin_part\[0\]$_DFF_P_/D, net _002497_ routed again
+
+So in a fresh session the router works over the whole die in each pass (pin access 14 minutes and each pass about 16 minutes at 4 threads, 17.8 GB), and DRT-1231 can still come, here in the third pass on a pin of a net that the round had not changed; the resumed session then retries in the same session, as before.
+The run was stopped during that retry to keep memory for the clean build, so the resumed session's report (save, extraction, the constraints read on the extracted clock wires, the figures) has not yet run on a real database; it ran with stand-in procedures only.
+The fresh session is therefore not a complete fix for DRT-1231: it routed the top's stop of ``5377933`` clean, but the lane shows the stop can arise inside a fresh route too. The stop's cause in the router (a pin whose access point was found in pin access and lost in a later pass) was not traced.

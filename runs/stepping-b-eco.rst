@@ -76,14 +76,14 @@ Third trial: every data net routed afresh, then a touch-up
 The ECO of ``5377933`` routes every data net afresh along the global routes that it holds from its start, and keeps stepping A's clock wires except on changed cells; its transition repair aims 20% inside 80 ps.
 It ran at 3 threads in a scratch folder on the lane of ``8fa718b`` (stepping A's layout with the split clock tree, setup +2.0 ps), and a touch-up on its routed result followed with the flow as committed after ``5377933`` (4 threads).
 
-==========================================  ====================  ====================  ====================  ====================
-Lane (SS and FF, B's 10 ps hold uncertainty)  A, B's constraints  ECO, before routing   ECO, routed            touch-up, routed
-==========================================  ====================  ====================  ====================  ====================
-Setup WNS / TNS                             +1.96 ps / 0          +1.51 ps / 0          -3.55 ps / -12.4 ps   +1.76 ps / 0
-Hold WNS SS / FF                            +14.74 / +4.00 ps     +21.47 / +4.63 ps     +19.51 / +2.93 ps     +8.0 ps (worst)
-Data nets over 80 ps (worst)                1,401 (119.4 ps)      13 (109.5 ps)         160 (97.8 ps)         34
-Route violations                                                                        0                     0
-==========================================  ====================  ====================  ====================  ====================
+==============================================  ====================  =====================  =====================  ==================
+Lane (SS and FF, B's 10 ps hold uncertainty)    A, B's constraints    ECO, before routing    ECO, routed            touch-up, routed
+==============================================  ====================  =====================  =====================  ==================
+Setup WNS / TNS                                 +1.96 ps / 0          +1.51 ps / 0           -3.55 ps / -12.4 ps    +1.76 ps / 0
+Hold WNS SS / FF                                +14.74 / +4.00 ps     +21.47 / +4.63 ps      +19.51 / +2.93 ps      +8.0 ps (worst)
+Data nets over 80 ps (worst)                    1,401 (119.4 ps)      13 (109.5 ps)          160 (97.8 ps)          34
+Route violations                                                                             0                      0
+==============================================  ====================  =====================  =====================  ==================
 
 The ECO added 398 cells (split buffers and delay cells at capture pins), resized 1,319 and moved 416 (0.37% of 112,941 placed cells); the route of 99,833 data nets and 4,893 changed nets took 67 minutes at 3 threads and ended with no violation, where the second trial had stopped at 809.
 The fresh wires took setup to -3.55 ps and left 160 data nets over 80 ps that the estimates had not shown.
@@ -94,6 +94,12 @@ Its first round took setup from -3.55 to +1.76 ps with hold at +8.0 ps, routed 5
 A closing round found the same 34 nets and sized 2 more drivers; it was stopped during its route, to keep memory for the clean build beside it, so its routed figures do not exist. A split of those nets, each kept only if setup holds, is the next step.
 
 The first version of the touch-up also stopped at legalization (DPL-0036), since the ECO fills its rows: the touch-up now takes the fill out, and ``final_b.tcl`` fills again.
+
+Split net by net (not yet run)
+------------------------------
+
+``c23c7c2`` turns the B touch-up's split step on with a 76 ps aim (``eco_b_split_slew_ps``): each split is timed at once and its buffer removed if WNS falls under the touch-up's setup margin (or its old figure) or TNS falls, and clock nets take no buffer.
+A fourth lane trial, the ECO on the clean build of ``4eb2bd0``'s lane then this touch-up (scratch, 4 threads), was started twice beside that clean build and stopped twice in the ECO's detailed route to keep memory for it (once by the scratch memory guard at 2 GB free, once by hand), so this step has no figures yet.
 
 What failed or is open
 ----------------------
