@@ -35,16 +35,16 @@ Fix
 Results
 -------
 
-================================  ==================  ===================
-Figure (SS, placement parasitics) Lane, draft tree    Lane, this tree
-================================  ==================  ===================
-register clock arrivals           604 to 877 ps       509 to 694 ps
-clock pins over 60 ps             169                 66 (worst 89 ps)
-WNS after repair                  -0.075 ns           -0.056 ns
-TNS after repair                  (not kept)          -21.8 ns
-hold WNS after repair             +0.03 ps            -0.6 ps
-port registers' spread            (not measured)      517 to 645 ps (SS), 308 to 377 ps (FF)
-================================  ==================  ===================
+=================================  ================  ======================================
+Figure (SS, placement parasitics)  Lane, draft tree  Lane, this tree
+=================================  ================  ======================================
+register clock arrivals            604 to 877 ps     509 to 694 ps
+clock pins over 60 ps              169               66 (worst 89 ps)
+WNS after repair                   -0.075 ns         -0.056 ns
+TNS after repair                   (not kept)        -21.8 ns
+hold WNS after repair              +0.03 ps          -0.6 ps
+port registers' spread             (not measured)    517 to 645 ps (SS), 308 to 377 ps (FF)
+=================================  ================  ======================================
 
 At the top the chain took nine BUFx4:
 

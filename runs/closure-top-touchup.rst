@@ -39,15 +39,15 @@ Sign-off
 
 The final stage and ``signoff run --only slack,clocks,electrical,routing`` on the result:
 
-==========================  ==========================  ==========================
+==========================  ===========================  ===========================
 Item (top, third pass)      touch-up with design repair  gated touch-up, obstruction
-==========================  ==========================  ==========================
+==========================  ===========================  ===========================
 setup WNS at SS             -0.171 ns (7 endpoints)      -0.0024 ns (1 endpoint)
 hold WNS, every corner      +0.004 ns (FF)               +0.0049 ns, every item met
 router markers              1 short (M6)                 0
 transition over 120 ps, SS  124 pins, worst 1.06 ns      222 pins, worst 363 ps
 port registers from mean    57.2 ps                      57.2 ps
-==========================  ==========================  ==========================
+==========================  ===========================  ===========================
 
 The one setup miss is ``s_axis_tvalid`` into a clock-gate enable (``_19879_/ENA``), an input port path that the touch-up's own view saw at +9.2 ps.
 The transition misses are those that the post-route repair left, as expected with no design repair in the touch-up: lane-drive registers (``cfg_scores``, ``prof_node``) with SDFHx1 outputs on long wires, and repair buffers on long wires.

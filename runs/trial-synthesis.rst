@@ -3,12 +3,12 @@ Trial: synthesis and the choice of LANE_PES
 
 The first synthesis of each level at P = 8, with the flow's script (``flow/lib/synth.tcl``: clock gates, scan flops, RVT and LVT at SS), before placement.
 
-=========================  ================  ==================  ==============
-Level                      Cells (first run) Cells (c50bfe1)     Specification
-=========================  ================  ==================  ==============
-pdd_lane                   76,684            83,309              about 25,000
-pdd_top, own logic         about 14,868      about 14,960        about 14,000
-=========================  ================  ==================  ==============
+==================  =================  ===============  =============
+Level               Cells (first run)  Cells (c50bfe1)  Specification
+==================  =================  ===============  =============
+pdd_lane            76,684             83,309           about 25,000
+pdd_top, own logic  about 14,868       about 14,960     about 14,000
+==================  =================  ===============  =============
 
 The first run read the lane RTL as it stood just before commit ``0594ca8``, the second commit ``c50bfe1``.
 The top's counts include its ten macro instances (four lanes, six memories), which are taken out here.
@@ -19,18 +19,18 @@ Where the cells go
 
 Unit counts from the RTL authors' own mapping at RVT SS (Yosys ``abc -D 1066``), before clock gates replace the enable muxes:
 
-==========================  ==========  ======
-Unit                        Cells       Flops
-==========================  ==========  ======
-one PE                      4,521       466
-PE array (8 PEs and skew)   46,123      5,688
-lane core with memories     52,909      6,457
-special-state unit          about 10,100  1,492
-residue store               1,989       652
-posterior output            961         337
-pointer store               895 (generic)  290
-traceback                   1,020 (generic)  298
-==========================  ==========  ======
+=========================  ============  ========
+Unit                       Cells         Flops
+=========================  ============  ========
+one PE                     4,521         466
+PE array (8 PEs and skew)  46,123        5,688
+lane core with memories    52,909        6,457
+special-state unit         about 10,100  1,492
+residue store              1,989         652
+posterior output           961           337
+pointer store              895 (generic  )  290
+traceback                  1,020 (gener  ic)  298
+=========================  ============  ========
 
 A PE does far more than the planning estimate allowed for: four logsums (about 320 cells each), seven saturating adds, the linear posterior and the OA compare and add, every step.
 The node skew costs about 1,960 flops (1,024 in the emission delay lines, 904 in the transition chain).
