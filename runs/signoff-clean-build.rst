@@ -223,3 +223,11 @@ The first session repaired as the clean build's first round did (289 cells chang
 So in a fresh session the router works over the whole die in each pass (pin access 14 minutes and each pass about 16 minutes at 4 threads, 17.8 GB), and DRT-1231 can still come, here in the third pass on a pin of a net that the round had not changed; the resumed session then retries in the same session, as before.
 The run was stopped during that retry to keep memory for the clean build, so the resumed session's report (save, extraction, the constraints read on the extracted clock wires, the figures) has not yet run on a real database; it ran with stand-in procedures only.
 The fresh session is therefore not a complete fix for DRT-1231: it routed the top's stop of ``5377933`` clean, but the lane shows the stop can arise inside a fresh route too. The stop's cause in the router (a pin whose access point was found in pin access and lost in a later pass) was not traced.
+
+Top
+---
+
+The top's tree stage read WNS -13.7 ps and hold +15.0 ps on estimates, and its global route WNS -4.8 ps, TNS -7.6 ps and hold -20.1 ps (TNS -0.81 ns).
+Its detailed route took about 50 minutes beside the lane's sign-off and the scratch runs (14 to 24 minutes in earlier builds), and its post-route repair, started at 22:01, was in its detailed route's second pass at 22:31 (10,340 violations after the first), when this record was written to land within the session.
+The run is ended with the session, so the top's touch-up rounds (and whether DRT-1231 comes again there), its sign-off, flat timing, scan and targets, and stepping B have no figures from this build.
+

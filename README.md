@@ -16,7 +16,7 @@ Run records are in `runs/`.
 Stage: stepping A's clean build at `4eb2bd0` signed off the lane with every project check passing; the top's layout was still in its post-route stages when this was written, so the top and the design are not signed off.
 
 - One `make -k -j2 signoff THREADS=7 LANE_THREADS=14` from a fresh clone of `4eb2bd0` (`runs/signoff-clean-build.rst`, started 16:50) gave the lane SIGNOFF PASS (28 checks; setup +3.1 ps at SS, hold +8.3 ps at FF), scan shift through its 4 chains, the four-state run and the lane's targets all passing: no clock-network pin over 60 ps at SS (worst 55.8 ps of 14,717; one at 61.5 ps at `5377933`).
-- The top of that run reached its post-route repair at 22:01; its touch-up rounds, its sign-off, flat timing, the top's scan and targets, and stepping B had not run when this was written, and the run is ended with the session. Its tree stage read WNS -13.7 ps and its global route -4.8 ps, hold -20.1 ps (estimates).
+- The top of that run reached its post-route repair at 22:01 and was in that stage's detailed route at 22:31 (second pass); its touch-up rounds, its sign-off, flat timing, the top's scan and targets, and stepping B had not run when this was written, and the run is ended with the session. Its tree stage read WNS -13.7 ps and its global route -4.8 ps, hold -20.1 ps (estimates).
 - DRT-1231 (a pin without an access point) in the touch-up's incremental route now ends the round's session with its database saved, and the stage routes on in a fresh session (`4eb2bd0`), which routed the top's stop of `5377933` with 0 violations. Tried on the lane with a forced stop, the fresh session worked over the whole die and met DRT-1231 itself on another pin in its third pass, then fell back to the in-session retry; so this is not yet a full fix, and the fresh session's report was not reached on a real database.
 - The top's column clock net (`clk_blocks`) read 52 ps on placement estimates at the tree stage, and up to 68 ps at global route in the clean build of `5377933`; a side buffer on each half took it under 40 ps but cost about 20 ps of setup and hold at global route, so it is not in the flow (`runs/closure-clock-nets.rst`).
 - Stepping B: the B touch-up now splits slow data nets net by net, each kept only if setup holds (`c23c7c2`); not yet run. B is not signed off (`runs/stepping-b-eco.rst`).
