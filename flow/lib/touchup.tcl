@@ -27,6 +27,8 @@ if {[info exists ::env(TOUCHUP_STEPPING)] && $::env(TOUCHUP_STEPPING) eq "b"} {
   set touchup_sdc func_b.sdc
   set touchup_hold_margin_ps $eco_b_hold_margin_ps
   unset -nocomplain touchup_clock_slew_ps
+  # A driver's size-up may not take a clock net over the 60 ps that the constraints set on clock paths
+  set touchup_clock_pin_bound_ps 60
   set ::touchup_keep_clock_tree 1
   set ::touchup_gate_each_driver 1
   # The split step runs net by net: each split is kept only if setup holds above the touch-up's setup margin (or

@@ -85,18 +85,34 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [pins_of $net]
 }
 
+# Whether one change cost setup: WNS fell under the guard (ps), or under its old figure where that was less, or TNS
+# fell, each by more than 0.1 ps
+proc costs_setup {wns_before tns_before wns tns guard_ps} {
+  return [expr {$wns < min($wns_before, $guard_ps) - 0.1 || $tns < $tns_before - 0.1}]
+}
+
 # Keep a repair step only when it holds setup
 # A step that lowers WNS or TNS is taken back: its new buffers are removed and its resized cells get their old
 # masters. In the top's third pass the design repair here split lane-drive nets with buffers placed by estimate and
 # cost 171 ps of setup, so the touch-up no longer runs the design repair.
-proc gated_step {label command} {
+# A step whose changes were each gated already is held to the same rule as they were: with guard_ps given, the step is
+# kept unless it costs setup under that guard (costs_setup), and with guard_ps "each" it is kept as its changes were.
+# Held to the rule below, the B lane's transition step of ba8be2d, whose size-ups had each held setup at or above
+# 0 ps, was taken back whole at WNS +0.9 ps (from +3.3 ps), which left 147 data nets over 80 ps.
+proc gated_step {label command {guard_ps ""}} {
   lassign [setup_figures] wns_before tns_before
   set masters [cell_masters]
   uplevel 1 $command
   lassign [setup_figures] wns tns
-  # TNS may move by a thousandth of itself: on the lane's new tree the hold step moved it by 5.4 of 6,519 ps and was
-  # taken back, and removing its buffers under the incremental route then stopped the touch-up (GRT-0703).
-  set kept [expr {$wns >= $wns_before - 0.5 && $tns >= $tns_before - max(1.0, 0.001 * abs($tns_before))}]
+  if {$guard_ps eq "each"} {
+    set kept 1
+  } elseif {$guard_ps ne ""} {
+    set kept [expr {![costs_setup $wns_before $tns_before $wns $tns $guard_ps]}]
+  } else {
+    # TNS may move by a thousandth of itself: on the lane's new tree the hold step moved it by 5.4 of 6,519 ps and
+    # was taken back, and removing its buffers under the incremental route then stopped the touch-up (GRT-0703).
+    set kept [expr {$wns >= $wns_before - 0.5 && $tns >= $tns_before - max(1.0, 0.001 * abs($tns_before))}]
+  }
   puts [format "Touch-up step %s: WNS %.1f to %.1f ps, TNS %.1f to %.1f ps, %s" $label $wns_before $wns \
     $tns_before $tns [expr {$kept ? "kept" : "taken back"}]]
   if {!$kept} {
@@ -114,12 +130,6 @@ proc gated_step {label command} {
 gated_step hold {repair_timing -hold -hold_margin $touchup_hold_margin_ps -max_buffer_percent 2}
 gated_step setup {repair_timing -setup -setup_margin $touchup_setup_margin_ps -repair_tns 100 -skip_gate_cloning \
   -skip_buffering -skip_buffer_removal -skip_pin_swap}
-
-# Whether one change cost setup: WNS fell under the guard (ps), or under its old figure where that was less, or TNS
-# fell, each by more than 0.1 ps
-proc costs_setup {wns_before tns_before wns tns guard_ps} {
-  return [expr {$wns < min($wns_before, $guard_ps) - 0.1 || $tns < $tns_before - 0.1}]
-}
 
 # Size up the drivers of data nets over the transition limit
 # The post-route repair mends transitions before its fresh route, which lengthens some nets afterwards. Sizing keeps
@@ -157,14 +167,15 @@ proc size_up_slow_drivers {margin_percent} {
     set net [get_nets -of_objects $pin]
     # Stepping B's tree is frozen: its drivers keep their sizes.
     if {[info exists ::touchup_keep_clock_tree] && [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
-    set aim [expr {[lindex $line 1] * (1.0 - $margin_percent / 100.0)}]
+    set limit [lindex $line 1]
+    set aim [expr {$limit * (1.0 - $margin_percent / 100.0)}]
     if {![dict exists $aims [get_full_name $net]] || $aim < [lindex [dict get $aims [get_full_name $net]] 1]} {
-      dict set aims [get_full_name $net] [list $net $aim]
+      dict set aims [get_full_name $net] [list $net $aim $limit]
     }
   }
   set sized 0
   dict for {name entry} $aims {
-    lassign $entry net aim
+    lassign $entry net aim limit
     set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
     if {[llength $driver] != 1} continue
     set cell [get_cells -of_objects $driver]
@@ -174,10 +185,43 @@ proc size_up_slow_drivers {margin_percent} {
     if {[info exists ::touchup_gate_each_driver]} {
       lassign [setup_figures] wns_before tns_before
     }
+    # A larger driver loads its own input nets more. Each step is kept only while every input net stays inside its
+    # bound (the limit, or the clock step's aim on a clock net) or, where it was already over, no worse than it was:
+    # the top's closing round of ba8be2d sized three inverters on cfg_regs nets to INVx13 and left their drivers'
+    # QN nets at up to 148 ps, where sign-off failed them, with no later round to see it.
+    set inputs {}
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction==input"] {
+      set input_net [get_nets -quiet -of_objects $pin]
+      if {$input_net eq ""} continue
+      set bound $limit
+      if {[[sta::sta_to_db_net $input_net] getSigType] eq "CLOCK"} {
+        foreach clock_bound {::touchup_clock_slew_ps ::touchup_clock_pin_bound_ps} {
+          if {[info exists $clock_bound]} {
+            set bound [expr {min($bound, [set $clock_bound])}]
+          }
+        }
+      }
+      lappend inputs [list $input_net [expr {max($bound, [net_slew $input_net])}]]
+    }
     while {[net_slew $net] > $aim} {
       set master [stronger_master [$inst getMaster]]
       if {$master eq ""} break
+      set previous [[$inst getMaster] getName]
       replace_cell $cell $master
+      set overloaded ""
+      foreach entry $inputs {
+        lassign $entry input_net bound
+        if {[net_slew $input_net] > $bound} {
+          set overloaded [get_full_name $input_net]
+          break
+        }
+      }
+      if {$overloaded ne ""} {
+        replace_cell $cell $previous
+        puts [format "Touch-up: %s kept at %s, the next size took its input net %s over %.1f ps" [$inst getName] \
+          $previous $overloaded $bound]
+        break
+      }
     }
     # With touchup_gate_each_driver set, a driver whose new size costs setup gets its old size back
     if {[info exists ::touchup_gate_each_driver] && [$inst getMaster] ne $before} {
@@ -198,7 +242,8 @@ proc size_up_slow_drivers {margin_percent} {
   puts "Touch-up: [dict size $aims] nets over the transition limit, $sized drivers sized up"
 }
 if {[info exists touchup_slew_margin]} {
-  gated_step transition {size_up_slow_drivers $touchup_slew_margin}
+  gated_step transition {size_up_slow_drivers $touchup_slew_margin} \
+    [expr {[info exists ::touchup_gate_each_driver] ? 0.0 : ""}]
 }
 
 # Hang clock pins at the far end of a long leaf net on a buffer of their own
@@ -315,23 +360,31 @@ proc split_slow_nets {aim_ps clock_aim_ps data_buffer clock_buffer} {
     set y [expr {($y + $driver_y) / 2}]
     set cell [expr {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK" ? $clock_buffer : $data_buffer}]
     set worst [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
-    if {[info exists ::touchup_gate_each_split]} {
-      lassign [setup_figures] wns_before tns_before
-    }
     insert_buffer -buffer_cell $cell -net $net -load_pins $pins -location [list $x $y] \
       -buffer_name slewbuf_split_$count -net_name slewnet_split_$count
     # With one load pin the command ignores -net and its names, so the new buffer is found as the pins' driver.
     set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] \
       -filter "direction==output"]]
-    # With touchup_gate_each_split set, a split that costs setup is taken back at once
+    # With touchup_gate_each_split set, a split is kept only if it holds setup against the same net unsplit on the
+    # same footing. The split nets are timed on placement estimates, and so is a net whose buffer is taken back: read
+    # against the routed wires before the split, each take-back moved the baseline (the B lane of ba8be2d went from
+    # +3.3 to -2.5 ps with its first take-back and to -22 ps later, so that no split was kept). So the buffer comes out
+    # first, the figures of the net unsplit on estimates are read, and the buffer goes back in if it holds setup
+    # against them.
     if {[info exists ::touchup_gate_each_split]} {
       lassign [setup_figures] wns tns
+      remove_buffers [get_full_name $buffer]
+      lassign [setup_figures] wns_before tns_before
       if {[costs_setup $wns_before $tns_before $wns $tns $::touchup_gate_each_split]} {
-        remove_buffers [get_full_name $buffer]
         puts [format "Touch-up: %s not split, its buffer cost setup (WNS %.1f to %.1f ps, TNS %.1f to %.1f ps)" \
           $name $wns_before $wns $tns_before $tns]
         continue
       }
+      set net [get_nets -of_objects [lindex $pins 0]]
+      insert_buffer -buffer_cell $cell -net $net -load_pins $pins -location [list $x $y] \
+        -buffer_name slewbuf_split_$count -net_name slewnet_split_$count
+      set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] \
+        -filter "direction==output"]]
     }
     set after [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
     set input [tcl::mathfunc::max {*}[lmap pin [get_pins -of_objects $buffer] {get_property $pin slew_max}]]
@@ -343,7 +396,7 @@ proc split_slow_nets {aim_ps clock_aim_ps data_buffer clock_buffer} {
 }
 if {[info exists touchup_split_slew_ps]} {
   gated_step split {split_slow_nets $touchup_split_slew_ps $touchup_split_clock_slew_ps $touchup_split_buffer \
-    $touchup_clock_buffer}
+    $touchup_clock_buffer} [expr {[info exists ::touchup_gate_each_split] ? "each" : ""}]
 }
 
 # Repair hold again where the steps above took it under the margin

@@ -40,7 +40,10 @@ set eco_slew_margin 20
 
 # Touch-up repair on the routed wires (ps)
 set touchup_hold_margin_ps 5
-set touchup_setup_margin_ps 3
+# Setup is repaired to 12 ps, the lane views' measured difference from flat timing with margin: on the build of
+# ba8be2d sign-off read +3.7 ps from scan_in[5] into lane 1's scan_in[1] pin (timed by the lane's view), and flat
+# timing with the lanes' netlists and parasitics -7.7 ps on the same path (11.4 ps apart), so flat timing failed.
+set touchup_setup_margin_ps 12
 # Read the port budgets on the extracted clock wires, as sign-off does, size up the drivers of nets over the
 # transition limit to 10% inside it, and give register clock pins over 58 ps at SS a buffer of their own, 2 ps inside
 # the clock nets' 60 ps that the target check reads at SS (64 ps until 4eb2bd0, whose routed top read two registers
@@ -58,4 +61,8 @@ set touchup_clock_buffer BUFx4_ASAP7_75t_R
 # either level, whatever this setting said.
 set touchup_split_slew_ps 108
 set touchup_split_clock_slew_ps 108
+# Each split is kept only if it holds setup against the same net unsplit on placement estimates: split all at once and
+# judged against the extracted wires, every round of the build of ba8be2d read -920.9 ps or worse and gave back every
+# split, so that the transitions that sizing cannot reach stayed.
+set touchup_gate_each_split $touchup_setup_margin_ps
 set touchup_split_buffer BUFx4_ASAP7_75t_R
