@@ -287,3 +287,45 @@ So the resumed session's report part, which had run only with stand-in procedure
 The fresh global route moved wires that the round had not changed: the closing round read 8 transition or load misses on its wires (``cfg_regs`` nets at 124.6 to 147.5 ps, the lane-drive register ``cfg_regs[51]`` among them) and repaired them (4 drivers sized up; its split step read -920.9 ps in the session and was taken back, this time back to +5.2 ps; 11 nets routed again): WNS +4.8 ps, TNS 0, hold +7.9 ps, 0 violations (``touchup3.json``).
 The final stage (fill, extraction, GDS) then reported WNS -25.2 ps, TNS -88.2 ps and hold +19.1 ps (``final.json``), the worst path from lane 3 to the output port ``scan_out[15]``, then ``scan_out[12]`` at -19.3 ps.
 The final stage reads the constraints before its extraction, while the touch-up reads them after it, as sign-off does, so that the port budgets stand on the extracted clock wires; the 30 ps between the two figures on an output port path is likely that difference, which sign-off will settle. The top's sign-off was starting when this record was written.
+
+Sign-off of the top of ``ba8be2d``
+----------------------------------
+
+The make above ended with the session while the top's sign-off was starting.
+In the next session the same clone and build folder ran ``make -k -j2 signoff-top scan-top flat-timing targets-top THREADS=7`` at 05:30 (the lane's checks had passed in the first make, and nothing in the clone changed).
+
+::
+
+   FAIL  electrical   11 of 13 items passed, 240 s
+           fail slew/func/SS: 20 pins over; worst _18652_/A 0.1575 ns (at most 0.12), u_post.ram_wdata[32]$_DFF_P_/SI 0.1574 ns (at most 0.12)
+           fail slew/shift/SS: 20 pins over; worst _18652_/A 0.1575 ns (at most 0.12), u_post.ram_wdata[32]$_DFF_P_/SI 0.1574 ns (at most 0.12)
+   PASS  slack        36 of 36 items passed, 243 s
+   PASS  clocks       10 of 10 items passed, 1175 s
+   PASS  gatesim      24 of 24 items passed, 1314 s
+   PASS  lvs          7 of 7 items passed, 2290 s
+   SCAN PASS pdd_top: 20 chains, lengths 1321 to 2582, 0 failed, build 1398 s, simulation 0 s, total 1410 s
+   FAIL  func SS: setup WNS -7.7 ps TNS -9.7 ps (2 endpoints failing), hold WNS 15.4 ps TNS 0.0 ps (0 endpoints failing); ...
+   PASS  func FF: setup WNS 189.1 ps TNS 0.0 ps (0 endpoints failing), hold WNS 7.9 ps TNS 0.0 ps (0 endpoints failing); ...
+   PASS  shift SS: setup WNS 1352.7 ps TNS 0.0 ps (0 endpoints failing), hold WNS 15.4 ps TNS 0.0 ps (0 endpoints failing); ...
+   PASS  shift FF: setup WNS 1602.5 ps TNS 0.0 ps (0 endpoints failing), hold WNS 7.9 ps TNS 0.0 ps (0 endpoints failing); ...
+   TARGETS PASS pdd_top: 0 failed, 0 pending
+   PASS  drc          3 of 3 items passed, 8588 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL pdd_top (not signed off): 28 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The drc check ran on 546 of the die's 2,728 windows and took 2 hours 23 minutes, beside two scratch runs of 7 threads each.
+With the lane views, sign-off's setup met everywhere; its worst paths at SS in mode func were ``scan_in[5]`` into lane 1 (+3.7 ps), a clock gate's enable (+8.0 ps) and lane 3 to ``scan_out[15]`` (+9.0 ps).
+So the final stage's -25.2 ps on ``scan_out[15]`` was its own reading of the constraints before the extraction, as the record above supposed.
+Every check that had finished passed but ``electrical``; the targets read 0 of 7,603 clock pins over 60 ps at SS (worst 59.1 ps), utilization 53.4%, hold buffers 4.62% and SLVT 1.16%.
+
+Two misses remain, each with its cause:
+
+* ``electrical``: the 20 pins are the QN nets of six scan registers (``u_post.ram_wdata[33]``, ``u_post.ram_wdata[53]``, ``cfg_regs[120]``, ``cfg_regs[111]``, ``profile_data[80]``, ``profile_data[83]``) and the gates that they drive.
+  The same 20 pins read the same on the closing round's own extraction (``touchup3_after.spef``), so the final stage did not cause them.
+  The closing round started from 8 misses, sized ``_10634_`` from INVx5, ``_10939_`` from INVx6 and ``_11024_`` from INVx8 to INVx13, and ``cfg_regs[51]`` to SDFHx2; the larger inverters load their drivers' QN nets (``cfg_regs[111]`` 140.4 ps and ``cfg_regs[120]`` 148.1 ps are the QN nets of two of them), and no later round saw it.
+* Flat timing at SS in mode func: ``scan_in[5]`` into lane 1's ``scan_in[1]`` pin misses by 7.7 ps and ``scan_in[4]`` into ``scan_in[0]`` by 2.0 ps, where the lane's view gave +3.7 ps and +11.0 ps.
+  The view is 11.4 ps optimistic on that path: its check arcs are scalar and the top delivers a 42 ps edge at the pin, the residual that ``runs/views-vs-flat.rst`` names for lane 1's scan inputs.
+
+The fixes are in ``959e43f``: a driver's size-up is kept step by step only while its input nets stay inside their bound, and the top's touch-up repairs setup to 12 ps, the views' measured difference with a little margin.

@@ -313,6 +313,15 @@ if {[info exists touchup_clock_slew_ps]} {
   gated_step clock {split_slow_clock_sinks $touchup_clock_slew_ps $cts_sink_cluster_diameter $touchup_clock_buffer}
 }
 
+# Worst setup slack of the paths through a pin (ps); a pin on no constrained path reads 1e6
+proc pin_setup_slack {pin} {
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack] || $slack > 1e6} {
+    return 1e6
+  }
+  return $slack
+}
+
 # Split the nets that sizing could not bring inside the transition limit
 # A driver at its family's largest size, a delay cell (whose output stage is weak by design) and the long leaf net
 # in front of a new clock buffer stay over the limit after the sizing step. Their slow pins move to a buffer halfway
@@ -340,6 +349,17 @@ proc split_slow_nets {aim_ps clock_aim_ps data_buffer clock_buffer} {
     if {$slew <= ($clock ? $clock_aim_ps : $aim_ps)} continue
     dict lappend nets [get_full_name $net] $pin
   }
+  # With touchup_gate_each_split set, each net's worst setup slack through its driver is read on the routed wires
+  # before any split, as the figure that its split is held to.
+  set slack_before [dict create]
+  if {[info exists ::touchup_gate_each_split]} {
+    dict for {name pins} $nets {
+      set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction==output"]
+      if {[llength $driver] == 1} {
+        dict set slack_before $name [pin_setup_slack $driver]
+      }
+    }
+  }
   set count 0
   dict for {name pins} $nets {
     set net [get_nets $name]
@@ -365,26 +385,21 @@ proc split_slow_nets {aim_ps clock_aim_ps data_buffer clock_buffer} {
     # With one load pin the command ignores -net and its names, so the new buffer is found as the pins' driver.
     set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] \
       -filter "direction==output"]]
-    # With touchup_gate_each_split set, a split is kept only if it holds setup against the same net unsplit on the
-    # same footing. The split nets are timed on placement estimates, and so is a net whose buffer is taken back: read
-    # against the routed wires before the split, each take-back moved the baseline (the B lane of ba8be2d went from
-    # +3.3 to -2.5 ps with its first take-back and to -22 ps later, so that no split was kept). So the buffer comes out
-    # first, the figures of the net unsplit on estimates are read, and the buffer goes back in if it holds setup
-    # against them.
+    # With touchup_gate_each_split set, a split is kept only if the worst setup slack through the net's driver, with
+    # the split nets on placement estimates, stays at or above the guard or at or above what it was on the routed wires
+    # before any split. Judged against the global figures with the buffer taken out again, each split was held to the
+    # net unsplit on estimates, which are pessimistic for a long routed net: the B lane of ba8be2d kept all 584 splits
+    # that way, and after their route setup fell from +0.2 to -42.4 ps. Judged against the routed figures with each
+    # rejected buffer removed, the gate drifted with each removal (+3.3 to -2.5 ps with the first).
     if {[info exists ::touchup_gate_each_split]} {
-      lassign [setup_figures] wns tns
-      remove_buffers [get_full_name $buffer]
-      lassign [setup_figures] wns_before tns_before
-      if {[costs_setup $wns_before $tns_before $wns $tns $::touchup_gate_each_split]} {
-        puts [format "Touch-up: %s not split, its buffer cost setup (WNS %.1f to %.1f ps, TNS %.1f to %.1f ps)" \
-          $name $wns_before $wns $tns_before $tns]
+      set slack [pin_setup_slack $driver]
+      set floor [expr {min([dict get $slack_before $name], $::touchup_gate_each_split) - 0.1}]
+      if {$slack < $floor} {
+        remove_buffers [get_full_name $buffer]
+        puts [format "Touch-up: %s not split, its buffer cost setup (slack through its driver %.1f to %.1f ps)" \
+          $name [dict get $slack_before $name] $slack]
         continue
       }
-      set net [get_nets -of_objects [lindex $pins 0]]
-      insert_buffer -buffer_cell $cell -net $net -load_pins $pins -location [list $x $y] \
-        -buffer_name slewbuf_split_$count -net_name slewnet_split_$count
-      set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] \
-        -filter "direction==output"]]
     }
     set after [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
     set input [tcl::mathfunc::max {*}[lmap pin [get_pins -of_objects $buffer] {get_property $pin slew_max}]]
