@@ -124,6 +124,30 @@ So the split step did not reduce the slow nets in this run, and the gate needs a
 The second round (``touchup2``) read WNS -14.3 ps on the routed wires; its setup step took it to +3.3 ps, the transition step was taken back again, the split step split 497 nets and was taken back (WNS -52.4 ps after the take-back, on estimates), and after its route and extraction it wrote WNS -2.0 ps, TNS -3.3 ps, hold +7.9 ps (32 cells changed, 89 nets routed again).
 So the B lane ends these two rounds with setup still negative and the 147 data nets over 80 ps that the ECO left (not counted after the rounds); its final stage, views and B sign-off were not reached in the session.
 
+Split gates on the B lane, second and third runs
+------------------------------------------------
+
+Both runs start the B touch-up's first round from the ECO's routed database of the run above (``eco.odb``, WNS -9.3 ps, 147 data nets over 80 ps), in scratch clones, 7 threads, beside the top's runs.
+In both, the transition step is now held to the guard of its own size-ups (``959e43f``): it sized 113 drivers and was kept at WNS +0.2 ps, where it had been taken back whole at +0.9 ps.
+
+Run 2 (``959e43f``): each split is judged against the same net with its buffer taken out again, both on placement estimates.
+No split failed that test; 584 were kept, and the session read WNS -50.5 ps on estimates::
+
+   Touch-up step transition: WNS 3.0 to 0.2 ps, TNS 0.0 to 0.0 ps, kept
+   Touch-up: 584 slow nets split
+   Touch-up step split: WNS 0.2 to -50.5 ps, TNS 0.0 to -2035.3 ps, kept
+
+After the round's route (1,640 nets) and a fresh extraction: WNS -42.4 ps, TNS -1.431 ns, hold +7.6 ps (``touchup.json``).
+A probe of the routed round on its own extraction with B's constraints found 59 endpoints failing setup, 56 of them through a split buffer; the worst path runs through ``slewbuf_split_33253150``, a BUFx4 that takes 70.5 ps to drive 14.6 fF at SS.
+So the splits cost setup that the estimate-against-estimate test did not show: the unsplit net on estimates is itself slow (a long routed net on upper layers is faster than its estimate), and the weak buffer was never sized to its load.
+The run was stopped after the first round.
+
+Run 3 (``f6b8beb``): each split is judged by the worst setup slack through the net's driver, against that slack on the routed wires before any split (or the 3 ps guard, where it was higher).
+62 splits failed that test (the first, ``net37841``, from 9.6 to -35.4 ps), 572 were kept, and the session read WNS -57.2 ps, most of it the nets whose buffers were taken out again and are now timed on estimates.
+The kept set is nearly that of run 2, so the run was stopped before its route.
+
+The buffer is now sized to its load before the gate (each larger size kept while the slack through the driver gains by it), and a fourth run with that was started late in the session.
+
 What failed or is open
 ----------------------
 

@@ -385,6 +385,25 @@ proc split_slow_nets {aim_ps clock_aim_ps data_buffer clock_buffer} {
     # With one load pin the command ignores -net and its names, so the new buffer is found as the pins' driver.
     set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] \
       -filter "direction==output"]]
+    # With touchup_gate_each_split set, the buffer is first sized to its load: each larger size is kept while the
+    # worst setup slack through the net's driver gains by it. On the B lane of ba8be2d, 56 of the 59 endpoints that
+    # failed setup after the first round's route ran through a split buffer, the worst a BUFx4 taking 70.5 ps to drive
+    # 14.6 fF at SS.
+    if {[info exists ::touchup_gate_each_split]} {
+      set buffer_inst [sta::sta_to_db_inst $buffer]
+      set slack [pin_setup_slack $driver]
+      while {[set master [stronger_master [$buffer_inst getMaster]]] ne ""} {
+        set previous [[$buffer_inst getMaster] getName]
+        replace_cell $buffer $master
+        set larger [pin_setup_slack $driver]
+        if {$larger <= $slack + 0.1} {
+          replace_cell $buffer $previous
+          break
+        }
+        set slack $larger
+      }
+      set cell [[$buffer_inst getMaster] getName]
+    }
     # With touchup_gate_each_split set, a split is kept only if the worst setup slack through the net's driver, with
     # the split nets on placement estimates, stays at or above the guard or at or above what it was on the routed wires
     # before any split. Judged against the global figures with the buffer taken out again, each split was held to the
