@@ -40,10 +40,12 @@ set eco_slew_margin 20
 
 # Touch-up repair on the routed wires (ps)
 set touchup_hold_margin_ps 5
-# Setup is repaired to 12 ps, the lane views' measured difference from flat timing with margin: on the build of
-# ba8be2d sign-off read +3.7 ps from scan_in[5] into lane 1's scan_in[1] pin (timed by the lane's view), and flat
-# timing with the lanes' netlists and parasitics -7.7 ps on the same path (11.4 ps apart), so flat timing failed.
-set touchup_setup_margin_ps 12
+# Setup is repaired to 20 ps, the lane views' largest measured difference from flat timing on a path into a lane: on
+# the build of ba8be2d sign-off read +3.7 ps from scan_in[5] into lane 1's scan_in[1] pin (timed by the lane's view)
+# and flat timing with the lanes' netlists and parasitics -7.7 ps (11.4 ps apart). Repaired to 12 ps on the same
+# routed top (959e43f), sign-off read +12.6 ps from scan_in[4] into scan_in[0] and flat timing -0.4 ps (13.0 ps
+# apart); path by path on the third pass, single paths into a lane were up to 17 ps optimistic at SS.
+set touchup_setup_margin_ps 20
 # Read the port budgets on the extracted clock wires, as sign-off does, size up the drivers of nets over the
 # transition limit to 10% inside it, and give register clock pins over 58 ps at SS a buffer of their own, 2 ps inside
 # the clock nets' 60 ps that the target check reads at SS (64 ps until 4eb2bd0, whose routed top read two registers
