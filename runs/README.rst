@@ -357,3 +357,33 @@ The table lists every run by stage reached.
      - 0
      - not run
      - 61,132
+   * - top sign-off of the build on the lane of ``4eb2bd0`` (``signoff-clean-build``)
+     - ``ba8be2d``
+     - pdd_top
+     - closing round +4.8 ps; sign-off FAIL, 28 passed, ``electrical`` failed (20 pins up to 157.5 ps); flat func SS -7.7 ps; scan and targets pass
+     - +0.0037 (sign-off)
+     - 0
+     - +0.0079 (sign-off)
+     - 0
+     - 0 (546 windows)
+     - 267,160 (die)
+   * - top touch-up with the size-up guard and 12 ps repair (``closure-top-touchup``)
+     - ``959e43f`` (scratch, on the post-route database of ``ba8be2d``)
+     - pdd_top
+     - three touch-up rounds (71, 5, 1 splits kept); sign-off through ``lvs`` all pass, ``electrical`` among them; ``drc`` running when recorded; flat func SS -0.4 ps; scan and targets pass
+     - +0.0126 (sign-off)
+     - 0
+     - +0.0094 (touch-up 3)
+     - 0
+     - running
+     - 267,160 (die)
+   * - lane, stepping B, splits judged against the net unsplit on estimates (``stepping-b-eco``)
+     - ``959e43f`` (scratch)
+     - pdd_lane
+     - first touch-up round from the B ECO: transition step kept (113 drivers), 584 splits kept; after the route 56 of 59 failing endpoints run through a split buffer
+     - -0.0424 (touch-up 1)
+     - -1.4308
+     - +0.0076 (touch-up 1)
+     - 0
+     - not run
+     - 61,132
