@@ -146,7 +146,17 @@ Run 3 (``f6b8beb``): each split is judged by the worst setup slack through the n
 62 splits failed that test (the first, ``net37841``, from 9.6 to -35.4 ps), 572 were kept, and the session read WNS -57.2 ps, most of it the nets whose buffers were taken out again and are now timed on estimates.
 The kept set is nearly that of run 2, so the run was stopped before its route.
 
-The buffer is now sized to its load before the gate (each larger size kept while the slack through the driver gains by it), and a fourth run with that was started late in the session.
+Run 4 (``90a2e2e``): as run 3, with each split's buffer sized to its load before the gate (each larger size kept while the slack through the driver gains by it).
+The first candidate, ``net37841``, read -2.2 ps in the session (-35.4 ps with the BUFx4) and was still refused; 22 splits were refused and 612 kept (524 buffers ended at BUFx4f, 88 larger, 6 stayed BUFx4), and the session read -57.2 ps on estimates.
+A first attempt of this run was ended by the scratch memory guard in its detailed route (beside the top's sign-off), and the run was started again.
+After the round's route (1,696 nets) and a fresh extraction: WNS -29.9 ps, TNS -1.424 ns, hold +7.4 ps (``touchup.json``).
+The same probe found 137 endpoints failing setup, 101 of them through a split buffer, and 144 pins on 29 data nets over 80 ps (the ECO left 147 nets over 80 ps).
+
+So sizing the buffer took a third of the loss back, and the splits clear most of the transition misses, but a gate on placement estimates still keeps splits that cost setup once routed: in the session each kept split held its net's slack at or above 3 ps (or its routed figure), and after the route the worst path through a split buffer stands at -29.9 ps.
+Where the estimate goes wrong (the split nets' routes, or the buffers' legalized places) was not traced.
+Ways that remain: judge the splits on the routed wires (a round that routes its splits, reads the extraction and takes back those on failing paths before its last route), place the B splits in the ECO itself, before its fresh route of every data net, or give the drivers that no split may serve a faster threshold flavour (re-Vt is allowed in B).
+The closing round of run 4 was running when this record was written.
+
 
 What failed or is open
 ----------------------
