@@ -84,7 +84,7 @@ hold buffers, SLVT (target check)               4.62%, 1.16%                    
 scan shift, 20 chains                           pass                             pass
 ==============================================  ===============================  ===============================
 
-In round 1 the session still read -1,154.4 ps on one endpoint after the splits, as in every round of ``ba8be2d``; after the route and a fresh extraction the round read +12.6 ps, so that endpoint is an artefact of the session's estimates, which appears once nets change. Which endpoint it is was not read.
+In round 1 the session still read -1,154.4 ps on one endpoint after the splits, as in every round of ``ba8be2d``; after the route and a fresh extraction the round read +12.6 ps, so that endpoint is an artefact of the session's estimates. Which endpoint it is was not found: a probe that timed the post-route database of ``ba8be2d`` as the touch-up does and inserted one BUFx4 on the first net that the round split read -4.3 ps before and after, so a single split does not raise it.
 
 The one flat miss left is ``scan_in[4]`` into lane 1's ``scan_in[0]`` pin, which sign-off on the view read at +12.6 ps and flat timing at -0.4 ps: the view is 13.0 ps optimistic there, more than the 12 ps.
 So the margin that the touch-up repairs to is now 20 ps (``c131263``), which covers the 17 ps that the path-by-path comparison of the third pass found on single paths into a lane; that setting has not run yet.
