@@ -390,10 +390,10 @@ The table lists every run by stage reached.
    * - lane, stepping B, splits held to the routed slack through their drivers, buffers sized (``stepping-b-eco``)
      - ``90a2e2e`` (scratch)
      - pdd_lane
-     - first touch-up round from the B ECO: 612 splits kept, 22 refused; after the route 101 of 137 failing endpoints run through a split buffer, 29 data nets over 80 ps
-     - -0.0299 (touch-up 1)
-     - -1.4244
-     - +0.0074 (touch-up 1)
+     - first touch-up round from the B ECO: 612 splits kept, 22 refused; after the route 101 of 137 failing endpoints run through a split buffer, 29 data nets over 80 ps; closing round: 5 failing endpoints (all through a split buffer), 14 data nets over 80 ps
+     - -0.0128 (touch-up 2)
+     - -0.0205
+     - +0.0081 (touch-up 2)
      - 0
      - not run
      - 61,132

@@ -155,7 +155,9 @@ The same probe found 137 endpoints failing setup, 101 of them through a split bu
 So sizing the buffer took a third of the loss back, and the splits clear most of the transition misses, but a gate on placement estimates still keeps splits that cost setup once routed: in the session each kept split held its net's slack at or above 3 ps (or its routed figure), and after the route the worst path through a split buffer stands at -29.9 ps.
 Where the estimate goes wrong (the split nets' routes, or the buffers' legalized places) was not traced.
 Ways that remain: judge the splits on the routed wires (a round that routes its splits, reads the extraction and takes back those on failing paths before its last route), place the B splits in the ECO itself, before its fresh route of every data net, or give the drivers that no split may serve a faster threshold flavour (re-Vt is allowed in B).
-The closing round of run 4 was running when this record was written.
+The closing round of run 4 (``touchup2``, same code) read -29.9 ps and 146 transition or load misses on the routed wires, took setup to +3.1 ps by sizing in the session, split 54 more nets, and after its route (329 nets, 0 violations) and extraction wrote WNS -12.8 ps, TNS -20.5 ps, hold +8.1 ps.
+On its extraction the probe found 5 endpoints failing setup, all 5 through a split buffer, and 69 pins on 14 data nets over 80 ps.
+The run's final stage and views were being written when this record was written; B's sign-off did not run.
 
 
 What failed or is open

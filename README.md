@@ -17,7 +17,7 @@ Stage: the lane is signed off with every project check passing, at `4eb2bd0` (cl
 
 - Top sign-off of `ba8be2d` (`runs/signoff-clean-build.rst`): SIGNOFF FAIL, 28 passed (drc on 546 windows, lvs, slack at +3.7 ps, clocks, gatesim, mutants, levels, record); failed `electrical`, 20 pins up to 157.5 ps, which the closing touch-up round made by sizing inverters whose inputs then loaded their drivers' QN nets. Scan (20 chains) and targets passed (0 of 7,603 clock pins over 60 ps, worst 59.1 ps). Flat timing failed at SS in mode func by 7.7 ps on `scan_in[5]` into lane 1, which the lane's view read at +3.7 ps. The final stage's own -25.2 ps on `scan_out[15]` was its reading of the constraints before extraction: sign-off read +9.0 ps there.
 - `959e43f` (`runs/closure-top-touchup.rst`): a driver's size-up is kept only while its input nets stay inside their bound; the top's touch-up repairs setup to 12 ps; each split is judged on its own. On the same post-route database (scratch): touch-up +12.6 ps after round 1, closing round +12.5 ps, hold +9.4 ps; sign-off `electrical` PASS (worst data pin 117.2 ps), `slack` PASS (+12.6 ps), scan and targets PASS, flat timing -0.4 ps on `scan_in[4]` into lane 1's `scan_in[0]` (the view 13.0 ps optimistic). `c131263` raises the margin to 20 ps; not yet run.
-- Stepping B (`runs/stepping-b-eco.rst`): the B touch-up's transition step is now held to its size-ups' own guard and kept. Judged against the net unsplit on estimates, 584 splits were kept and setup fell to -42.4 ps once routed, 56 of 59 failing endpoints through a split buffer (a BUFx4 taking 70.5 ps to drive 14.6 fF). Each split is now held to the slack through its driver on the routed wires before any split (`f6b8beb`), with its buffer sized to its load first (`90a2e2e`): once routed, WNS -29.9 ps (101 of 137 failing endpoints through a split buffer) and 29 data nets over 80 ps (147 after the ECO), so the estimates still keep splits that cost setup. B is not signed off.
+- Stepping B (`runs/stepping-b-eco.rst`): the B touch-up's transition step is now held to its size-ups' own guard and kept. Judged against the net unsplit on estimates, 584 splits were kept and setup fell to -42.4 ps once routed, 56 of 59 failing endpoints through a split buffer (a BUFx4 taking 70.5 ps to drive 14.6 fF). Each split is now held to the slack through its driver on the routed wires before any split (`f6b8beb`), with its buffer sized to its load first (`90a2e2e`): once routed, WNS -29.9 ps (101 of 137 failing endpoints through a split buffer) and 29 data nets over 80 ps (147 after the ECO), so the estimates still keep splits that cost setup; the closing round then ended at WNS -12.8 ps (5 failing endpoints, all through a split buffer), hold +8.1 ps, 14 data nets over 80 ps. B is not signed off.
 - The RTL is frozen at `b662f1b` (`runs/rtl-freeze.rst`); since then only a simulation-only assertion of the lane core changed (`b2db853`).
 
 The planned size is 76,000 cells a lane at P = 8, three times the specification's estimate of 25,000 a lane (114,000 in all), since a PE synthesizes to about 4,500 cells; the size check allows 152,000.
@@ -54,7 +54,7 @@ The timing views are written without a driver on any input; the lane's views of 
 | hold buffers, lane / top | under 10% of cell area (aim 5%) | lane 4.24% (clean build of `4eb2bd0`); top 4.62% at `ba8be2d` | `check_targets.py` | met |
 | scan shift through every chain | pass | lane 4 chains pass (clean build of `4eb2bd0`); top 20 chains pass at `ba8be2d` and with the touch-up of `959e43f` | `tests/scan` | met |
 | timing views against flat timing | stated | lane of `8fa718b` within 7.7 ps at every port and corner; into lane 1's scan inputs from the top, the views read 11.4 ps (`ba8be2d`) and 13.0 ps (`959e43f`) more slack than flat timing | `make abstract-accuracy`; flat and sign-off reports | stated; the top repairs to a margin for it |
-| stepping B at both levels | SIGNOFF PASS | not signed off: lane ECO at `ba8be2d` WNS -9.3 ps, 147 data nets over 80 ps; touch-up with every split kept: -42.4 ps once routed; with the gate of `f6b8beb` and sized buffers (`90a2e2e`): -29.9 ps, 29 data nets over 80 ps; top ECO not run | `runs/stepping-b-eco.rst` (scratch) | open |
+| stepping B at both levels | SIGNOFF PASS | not signed off: lane ECO at `ba8be2d` WNS -9.3 ps, 147 data nets over 80 ps; touch-up with every split kept: -42.4 ps once routed; with the gate of `f6b8beb` and sized buffers (`90a2e2e`): -29.9 ps and 29 data nets over 80 ps after round 1, -12.8 ps and 14 nets after the closing round; top ECO not run | `runs/stepping-b-eco.rst` (scratch) | open |
 
 Open items: one clean `make signoff` from a fresh clone at one commit that carries both levels through sign-off (more than 6 hours on this machine, so it spans two sessions); the top's touch-up with the 20 ps margin of `c131263`, which is to close flat timing on lane 1's scan inputs (not yet run); the views' scalar check arcs, the cause of their 11 to 13 ps error on those inputs; the split gate of `f6b8beb` and its buffer sizing (`90a2e2e`), routed only on the B lane, where it still cost setup, and not run at the top (the top's scratch run used the gate of `959e43f`); the session-estimate artefact of -1,154 ps that every top touch-up round reads (endpoint not read); DRT-1231 (the cause in the router is not traced); stepping B's setup and its 80 ps transition limit at the lane, the top's B ECO and the hand-off views of B; the two fixes that the lane's hold record proposes (`runs/closure-lane-hold-corners.rst`); planned repeaters for the profile nets at stepping B's 80 ps (DR15).
 The deviation of the strip-synchronous multihit rule from exact multihit stays open (`runs/dr1-multihit.rst`).
