@@ -329,3 +329,10 @@ Two misses remain, each with its cause:
   The view is 11.4 ps optimistic on that path: its check arcs are scalar and the top delivers a 42 ps edge at the pin, the residual that ``runs/views-vs-flat.rst`` names for lane 1's scan inputs.
 
 The fixes are in ``959e43f``: a driver's size-up is kept step by step only while its input nets stay inside their bound, and the top's touch-up repairs setup to 12 ps, the views' measured difference with a little margin.
+
+Clean build of ``c672eb1``, started
+-----------------------------------
+
+``make -k -j2 signoff THREADS=7 LANE_THREADS=14`` started at 09:06 in a fresh clone of ``c672eb1`` (scratch folder, ``build/`` on a new folder), beside the B lane's touch-up trial.
+By 11:05 it had passed the four-state run and reached the lane's detailed routing; the session's end stops it there.
+Its top will take the 20 ps setup margin of ``c131263`` and the split gate of ``90a2e2e``, neither of which has run at the top.

@@ -18,6 +18,7 @@ Stage: the lane is signed off with every project check passing, at `4eb2bd0` (cl
 - Top sign-off of `ba8be2d` (`runs/signoff-clean-build.rst`): SIGNOFF FAIL, 28 passed (drc on 546 windows, lvs, slack at +3.7 ps, clocks, gatesim, mutants, levels, record); failed `electrical`, 20 pins up to 157.5 ps, which the closing touch-up round made by sizing inverters whose inputs then loaded their drivers' QN nets. Scan (20 chains) and targets passed (0 of 7,603 clock pins over 60 ps, worst 59.1 ps). Flat timing failed at SS in mode func by 7.7 ps on `scan_in[5]` into lane 1, which the lane's view read at +3.7 ps. The final stage's own -25.2 ps on `scan_out[15]` was its reading of the constraints before extraction: sign-off read +9.0 ps there.
 - `959e43f` (`runs/closure-top-touchup.rst`): a driver's size-up is kept only while its input nets stay inside their bound; the top's touch-up repairs setup to 12 ps; each split is judged on its own. On the same post-route database (scratch): touch-up +12.6 ps after round 1, closing round +12.5 ps, hold +9.4 ps; sign-off `electrical` PASS (worst data pin 117.2 ps), `slack` PASS (+12.6 ps), scan and targets PASS, flat timing -0.4 ps on `scan_in[4]` into lane 1's `scan_in[0]` (the view 13.0 ps optimistic). `c131263` raises the margin to 20 ps; not yet run.
 - Stepping B (`runs/stepping-b-eco.rst`): the B touch-up's transition step is now held to its size-ups' own guard and kept. Judged against the net unsplit on estimates, 584 splits were kept and setup fell to -42.4 ps once routed, 56 of 59 failing endpoints through a split buffer (a BUFx4 taking 70.5 ps to drive 14.6 fF). Each split is now held to the slack through its driver on the routed wires before any split (`f6b8beb`), with its buffer sized to its load first (`90a2e2e`): once routed, WNS -29.9 ps (101 of 137 failing endpoints through a split buffer) and 29 data nets over 80 ps (147 after the ECO), so the estimates still keep splits that cost setup; the closing round then ended at WNS -12.8 ps (5 failing endpoints, all through a split buffer), hold +8.1 ps, 14 data nets over 80 ps. B is not signed off.
+- A clean `make -k -j2 signoff THREADS=7 LANE_THREADS=14` of `c672eb1` was started at 09:06 in a scratch folder and had reached the lane's detailed routing when this was written (`runs/signoff-clean-build.rst`).
 - The RTL is frozen at `b662f1b` (`runs/rtl-freeze.rst`); since then only a simulation-only assertion of the lane core changed (`b2db853`).
 
 The planned size is 76,000 cells a lane at P = 8, three times the specification's estimate of 25,000 a lane (114,000 in all), since a PE synthesizes to about 4,500 cells; the size check allows 152,000.
