@@ -226,6 +226,14 @@ Traceback walks the OA pointers forward from position 0 in state N and gives one
 
 J itself is exact in the walk, so an alignment can begin its next domain inside the strip where the previous one ended, while the posterior domain bounds follow the strip-synchronous rule.
 
+The engine holds one pointer word and one record word.
+A step takes one cycle when its word is held.
+A pointer word that is not held takes two more cycles to read, and a record word at least three, since it is read through the edge memory's side port.
+In D the engine crosses the rest of its pointer word in one cycle, which is up to four D steps, and while it is in D it reads the next word of the row in every cycle, so a D run costs one cycle a word once its second word is in.
+
+The walk writes its entries, eight to a word, into the edge memory and sends them to the top from there in order.
+It therefore never waits for the result packer, and the four lanes' walks run side by side while the packer sends one lane's alignment after another's.
+
 Domain definition
 ~~~~~~~~~~~~~~~~~
 
@@ -281,20 +289,29 @@ The first P - 1 diagonals are written as partial words and merged when their par
 Cycle budget
 ~~~~~~~~~~~~
 
-Each sweep is followed by ``SWEEP_GAP`` idle steps, which give the special-state unit time for the J hand-over between strips and the tile its write-to-read turn.
-A full-size envelope (L = 128, M = 256) therefore needs ``2 * 3 * S * (256 + P - 1 + SWEEP_GAP)`` cycles, plus the batch start.
+Each sweep is followed by ``SWEEP_GAP`` idle steps, which give the special-state unit time for the J hand-over between strips and the tile its write-to-read turn, and the batch's first sweep is preceded by one more.
+A batch whose largest envelope has S strips therefore takes ``2 * (3 * S * (256 + P - 1 + SWEEP_GAP) + SWEEP_GAP) + 1`` cycles from its start to the end of its last sweep.
+The batch start, which loads the four envelopes into the lanes, adds at most 122 cycles for four full-size envelopes (L = 128, M = 256), measured at P = 8.
 
-===  ========  =====================  ==================  ===================
-P    S         cycles (gap 4 steps)   limit 27,000 x 8/P  headroom
-===  ========  =====================  ==================  ===================
-6    22        34,980                 36,000              1,020
-7    19        30,324                 30,857              533
-8    16        25,632                 27,000              1,368
-10   13        20,982                 21,600              618
-===  ========  =====================  ==================  ===================
+===  ========  ====================================  ==================  ========
+P    S         cycles (gap 4 steps, batch start)     limit 27,000 x 8/P  headroom
+===  ========  ====================================  ==================  ========
+6    22        35,111                                36,000              889
+7    19        30,455                                30,857              402
+8    16        25,763                                27,000              1,237
+10   13        21,113                                21,600              487
+===  ========  ====================================  ==================  ========
 
-P = 9 is not used, since its 15 strips leave less than 200 cycles.
-The batch start (loading four envelopes into the lanes) takes under 100 cycles at P = 8.
+P = 9 is not used, since its 15 strips need 24,251 cycles against a limit of 24,000.
+
+Traceback runs while the next batch starts and makes its F sweeps, and the batch's first R sweep waits for it (Batches below).
+At P = 8 with S = 16 the F sweeps alone take 16 x 534 = 8,544 cycles, so the walks and the packing of the four alignments must end within them for the table to hold.
+The longest walk of a full-size envelope has 64 domains of two matched residues, at nodes 1 and 256, joined by 254 D steps each.
+This is the most that pointers from the OA fill allow, because a domain holds a D run only between two matched residues, so an envelope has at most 64 such domains, and a domain's nodes rise from at most 1 to 256.
+Each of its D runs crosses 64 pointer words at one cycle each, and the walk takes 4,704 cycles in all, about 74 a domain.
+Any other walk of a full-size envelope has fewer D steps, and its 128 entries cost at most three cycles each at their pointer words, so no walk takes much more than 4,704 cycles, and the traceback's own bench holds every walk to 6,000.
+The four walks run side by side, and the packer then needs about 300 cycles for each lane's alignment, so every batch of full-size envelopes keeps the period in the table, with the egress always ready.
+A batch with fewer strips gives the walks less time, so a full-size batch followed by a short one can hold the short batch's first R sweep.
 
 Batches
 ~~~~~~~
@@ -309,7 +326,7 @@ Before the first R sweep of a batch it waits until
 * every lane's traceback of the previous batch has finished, because the B sweeps overwrite its pointers and records, and
 * the domain definer has read every posterior record of the previous batch, because the B sweeps write new ones into the same memory.
 
-Traceback reads only its lane's pointer memories and record words, so it overlaps the next batch's F sweeps.
+Traceback reads only its lane's pointer memories and record words and keeps its entries in edge words that no sweep uses, so it overlaps the next batch's start and F sweeps.
 
 Stream order
 ~~~~~~~~~~~~
@@ -349,14 +366,14 @@ Read data is valid only in the cycle after a read with ``ce_in`` high, so it is 
 Lane memories (P = 8)
 ~~~~~~~~~~~~~~~~~~~~~
 
-================  =====  ======================================================================
+================  =====  ==============================================================================
 Memory            Count  Contents
-================  =====  ======================================================================
+================  =====  ==============================================================================
 checkpoint        6      strip-edge rows, 16 rows x 256 nodes x 48 bits
 tile              2      forward M and I of the current strip, by diagonal, 256 bits a word
-edge              1      boundary row for B, forward row records, traceback records
+edge              1      boundary row for B, forward row records, traceback records, alignment entries
 pointer           4      OA pointers, 16 strips x 64 words
-================  =====  ======================================================================
+================  =====  ==============================================================================
 
 Checkpoint and tile counts follow P: ``ceil(ceil(128/P) * 12288 / 32768)`` checkpoint memories and ``ceil(P * 32 / 128)`` tile memories.
 
@@ -374,6 +391,7 @@ Edge words
   Words 0 to 127 hold the boundary row that strip s passes to strip s - 1 in B: node slots 2w and 2w + 1 (node k is slot k - 1) in word w, slot 2w in the low half, each 64 bits as {OI(i,k), OM(i,k), BI(i,k), Mn(i,k)}, Mn in the low bits.
   Words 128 to 191 hold the forward row records, rows 2w - 255 and 2w - 254 in word w, each 64 bits as {0, Bx(i-1), Bu(i-1), E(i)}, E in the low bits.
   Words 192 to 207 hold the traceback records, positions 8(w - 192) to 8(w - 192) + 7 in word w, 16 bits each as {0, ej(p+1), jb(p), nb(p), entry(p) - 1}, entry in the low 8 bits.
+  Words 208 to 223 hold the walk's alignment entries until they are sent, entries 8(w - 208) to 8(w - 208) + 7 in word w, 16 bits each in the format of the alignment beat, the first in the low bits.
 
 Pointer words
   The four memories form one space of 1,024 words.

@@ -54,6 +54,7 @@ package pdd_pkg;
   // edge memory map
   parameter int EDGE_ROW_BASE = 128;
   parameter int EDGE_REC_BASE = 192;
+  parameter int EDGE_ALN_BASE = 208;
 
   // reset
   parameter int RESET_MIN_CYCLES = 8;

@@ -83,6 +83,218 @@ def random_case(rng, length, nodes):
     return Walk(length, nodes, ptr, records), alignment
 
 
+# walk laid cell by cell on random memories, for D runs that scored cases seldom reach
+class Path:
+    def __init__(self, rng, length, nodes):
+        self.rng = rng
+        self.L = length
+        self.M = nodes
+        random_walk, _ = random_case(rng, length, nodes)
+        self.ptr = random_walk.ptr
+        self.records = random_walk.tb_records
+        self.position = 0
+        self.state = model.ST_N
+        self.alignment = []
+        self.last_end = None
+        self.domains = 0
+        self.d_steps = 0
+
+    def set_record(self, p, field, value):
+        self.records[p] = self.records[p] & ~(1 << field) | value << field
+
+    def set_pointer(self, i, k, shift, width, value):
+        mask = (1 << width) - 1
+        self.ptr[i][k] = self.ptr[i][k] & ~(mask << shift) | value << shift
+
+    def begin_field(self):
+        return 8 if self.state == model.ST_N else 9
+
+    # stay in N or J for some residues
+    def flank(self, count):
+        for _ in range(count):
+            self.set_record(self.position, self.begin_field(), 0)
+            self.alignment.append(model.alignment_entry(self.state))
+            self.position += 1
+
+    # begin at the entry node, make the D steps, then end the domain
+    def domain(self, entry, steps):
+        p = self.position
+        i = p + 1
+        self.records[p] = self.records[p] & ~255 | (entry - 1)
+        self.set_record(p, self.begin_field(), 1)
+        self.alignment.append(model.alignment_entry(model.ST_M, entry))
+        last = entry + steps
+        if steps == 0:
+            self.set_pointer(i, entry, 0, 2, self.rng.choice((0, 2)) if entry == self.M else 3)
+            end_row = i
+        else:
+            self.set_pointer(i, entry, 0, 2, 2)
+            for k in range(entry + 1, last):
+                self.set_pointer(i, k, 3, 1, 1)
+            if last == self.M:
+                end_row = i
+            else:
+                self.set_pointer(i, last, 3, 1, 0)
+                following = self.rng.choice((0, 2, 3)) if last + 1 == self.M else 3
+                self.set_pointer(i + 1, last + 1, 0, 2, following)
+                self.alignment.append(model.alignment_entry(model.ST_M, last + 1))
+                end_row = i + 1
+        self.set_record(end_row - 1, 10, 1)
+        self.state = model.ST_J
+        self.position = end_row
+        self.last_end = end_row
+        self.domains += 1
+        self.d_steps += steps
+
+    # end in J or C and fill the rest
+    def finish(self):
+        if self.last_end is not None and self.rng.random() < 0.5:
+            self.set_record(self.last_end - 1, 10, 0)
+            self.alignment += [model.alignment_entry(model.ST_C)] * (self.L - self.position)
+            self.position = self.L
+        self.flank(self.L - self.position)
+
+    def walk(self, name):
+        entry = [(r & 255) + 1 for r in self.records]
+        nb = [r >> 8 & 1 for r in self.records]
+        jb = [r >> 9 & 1 for r in self.records]
+        ej = [0] + [r >> 10 & 1 for r in self.records]
+        alignment = model.traceback(self.L, self.M, self.ptr, entry, nb, jb, ej)
+        if alignment != self.alignment:
+            sys.exit(f"case {name}: the model's walk differs from the path laid out")
+        return Walk(self.L, self.M, self.ptr, self.records), alignment
+
+
+# cross the whole profile row in D in each of 64 domains
+def worst_case(rng):
+    path = Path(rng, 128, 256)
+    for _ in range(64):
+        path.domain(1, 254)
+    path.finish()
+    return path
+
+
+# last D diagonal of a run for row j, each with the range of its first D diagonal
+def run_choices(target, j, nodes):
+    kind = target["kind"]
+    if target.get("row", j) != j:
+        return []
+    if kind == "from_last":
+        return [(None, None)]
+    if kind == "stop":
+        last_diags = range(j + 2, nodes + j)
+    else:
+        last_diags = [nodes - 1 + j if kind == "before_last" else nodes + j]
+    span = target.get("span")
+    choices = []
+    for d2 in last_diags:
+        if "stop" in target and d2 % 4 != target["stop"]:
+            continue
+        if "last_diag" in target and d2 not in target["last_diag"]:
+            continue
+        low, high = j + 2, d2
+        if span == "many":
+            high = min(high, 4 * (d2 // 4 - 2) + 3)
+        elif span is not None:
+            low = max(low, 4 * (d2 // 4 - span))
+            high = min(high, 4 * (d2 // 4 - span) + 3)
+        if target.get("wrap"):
+            high = min(high, 255) if d2 >= 256 else -1
+        if target.get("after_wrap"):
+            low = max(low, 256)
+        if "start" in target:
+            low += (target["start"] - low) % 4
+            firsts = range(low, high + 1, 4)
+        else:
+            firsts = range(low, high + 1)
+        if len(firsts):
+            choices.append((d2, firsts))
+    return choices
+
+
+# start and stop slots of a word, and runs to the last node
+def slot_targets():
+    targets = []
+    for start in range(4):
+        for stop in range(4):
+            for span in (0, 1, "many"):
+                if span != 0 or stop >= start:
+                    targets.append(dict(kind="stop", start=start, stop=stop, span=span))
+        targets.append(dict(kind="last", start=start, span=0))
+        targets.append(dict(kind="last", start=start, span="many"))
+    targets.append(dict(kind="before_last"))
+    targets.append(dict(kind="from_last"))
+    return targets
+
+
+# runs across diagonal 255 to 256, for every row of the strip
+def wrap_targets(nodes):
+    targets = []
+    for j in range(8):
+        for d2 in range(256, nodes + j):
+            if d2 - 256 < 4:
+                targets.append(dict(kind="stop", row=j, wrap=True, last_diag=[d2]))
+        if nodes + j >= 256:
+            targets.append(dict(kind="last", row=j, wrap=True))
+        targets.append(dict(kind="stop", row=j, last_diag=[254, 255]))
+        if nodes - 1 + j >= 256:
+            targets.append(dict(kind="stop", row=j, after_wrap=True))
+    return targets
+
+
+# place every target that the profile allows, moving the row with short flanks
+def target_case(rng, name, length, nodes, targets, lead_chance):
+    possible = [t for t in targets if any(run_choices(t, j, nodes) for j in range(8))]
+    cache = {}
+    for attempt in range(20):
+        path = Path(rng, length, nodes)
+        pending = list(possible)
+        while pending and place_target(rng, path, pending, cache, lead_chance):
+            pass
+        if not pending:
+            break
+        print(f"case {name}: attempt {attempt + 1} left {len(pending)} of {len(possible)} D run targets out",
+              flush=True)
+    if pending:
+        sys.exit(f"case {name}: {len(pending)} of {len(possible)} D run targets do not fit L {length}")
+    impossible = len(targets) - len(possible)
+    print(f"case {name}: {len(possible)} of {len(targets)} D run targets placed, {impossible} impossible at M {nodes}",
+          flush=True)
+    path.finish()
+    return path
+
+
+# lay the next target after the shortest flank that brings a row it fits
+def place_target(rng, path, pending, cache, lead_chance):
+    length, nodes = path.L, path.M
+    lead = 1 if rng.random() < lead_chance else 0
+    for flank in [lead] + [f for f in range(8) if f != lead]:
+        p = path.position + flank
+        j = p % 8
+        fitting = []
+        for target in pending:
+            key = (id(target), j)
+            if key not in cache:
+                cache[key] = run_choices(target, j, nodes)
+            if not cache[key]:
+                continue
+            d2, firsts = rng.choice(cache[key])
+            d1 = None if d2 is None else rng.choice(firsts)
+            residues = 1 if d2 is None or d2 - j == nodes else 2
+            if p + residues <= length:
+                fitting.append((target, d1, d2))
+        if fitting:
+            target, d1, d2 = rng.choice(fitting)
+            path.flank(flank)
+            if d1 is None:
+                path.domain(nodes, 0)
+            else:
+                path.domain(d1 - j - 1, d2 - d1 + 1)
+            pending.remove(target)
+            return True
+    return False
+
+
 # one B sweep per strip, S - 1 down to 0, in the core's step order
 def pointer_stream(rng, walk, batch_strips):
     steps = []
@@ -154,14 +366,38 @@ def main():
         ("random_l64_m3", "random", 64, 3, 8),
         ("random_l128_m256", "random", 128, 256, 16),
         ("random_l97_m130", "random", 97, 130, 16),
+        ("d_worst", "worst", 128, 256, 16),
+        ("d_slots_m256", "slots", 128, 256, 16),
+        ("d_slots_m255", "slots", 128, 255, 16),
+        ("d_slots_m130", "slots", 128, 130, 16),
+        ("d_slots_m61", "slots", 128, 61, 16),
+        ("d_slots_m6", "slots", 64, 6, 8),
+        ("d_slots_m3", "slots", 30, 3, 4),
+        ("d_slots_m2", "slots", 13, 2, 2),
+        ("d_wrap_m256", "wrap", 128, 256, 16),
+        ("d_wrap_m255", "wrap", 128, 255, 16),
     ]
     names = []
     for name, kind, length, nodes, batch_strips in plan:
-        print(f"case {name}: scoring L {length} M {nodes}", flush=True)
+        path = None
         if kind == "random":
+            print(f"case {name}: random memories L {length} M {nodes}", flush=True)
             walk, alignment = random_case(rng, length, nodes)
+        elif kind == "worst":
+            print(f"case {name}: 64 domains of 254 D steps, L {length} M {nodes}", flush=True)
+            path = worst_case(rng)
+        elif kind == "slots":
+            print(f"case {name}: D runs by start and stop slot, L {length} M {nodes}", flush=True)
+            path = target_case(rng, name, length, nodes, slot_targets(), 0.25)
+        elif kind == "wrap":
+            print(f"case {name}: D runs across diagonal 256, L {length} M {nodes}", flush=True)
+            path = target_case(rng, name, length, nodes, wrap_targets(nodes), 0.0)
         else:
+            print(f"case {name}: scoring L {length} M {nodes}", flush=True)
             walk, alignment = scored_case(rng, length, nodes, kind == "scored")
+        if path is not None:
+            walk, alignment = path.walk(name)
+            print(f"case {name}: {path.domains} domains, {path.d_steps} D steps", flush=True)
         if len(alignment) != length:
             sys.exit(f"case {name}: model gave {len(alignment)} entries for L {length}")
         stream = pointer_stream(rng, walk, batch_strips)
@@ -176,6 +412,8 @@ def main():
         write_hex(out / f"{name}.aln.hex", alignment, 4)
         write_hex(out / f"{name}.info.hex", [length, nodes, len(words), len(stream)], 8)
         states, domains = describe(alignment)
+        if path is not None:
+            domains = path.domains
         print(f"case {name}: {len(stream)} steps, {len(words)} words, states {states}, {domains} domains", flush=True)
         names.append(name)
     (out / "list").write_text("\n".join(names) + "\n")

@@ -5,6 +5,8 @@
 module tb_traceback;
   import pdd_pkg::*;
 
+  localparam int WALK_TIMEOUT = 400000;
+
   logic clk = 1'b0;
   logic rst_n;
 
@@ -91,11 +93,18 @@ module tb_traceback;
   int    grant_max;
   int    ready_percent;
   int    reset_after;
+  int    hold_cycles;
   int    errors;
   int    received;
-  int    walk_cycles;
-  int    walk_steps;
   bit    walking;
+
+  // walk timing, in cycles from the edge that takes start
+  int    now;
+  int    start_time;
+  bit    started;
+  int    walk_end;
+  int    busy_fall;
+  int    taken_at_end;
 
   // report a mismatch
   task automatic fail(input string message);
@@ -108,6 +117,8 @@ module tb_traceback;
   int          wait_count;
   int          wait_target;
   logic [7:0]  held_addr;
+  logic        held_we;
+  logic [127:0] held_wdata;
   logic        held_req;
 
   assign s1_gnt = s1_req && wait_count >= wait_target;
@@ -121,24 +132,95 @@ module tb_traceback;
         wait_count <= wait_count + 1;
       if (s1_gnt) begin
         wait_count <= 0;
-        wait_target <= ($urandom % 4 == 0) ? $urandom % (grant_max + 1) : $urandom % 3;
+        // A bound of 0 grants every request at once, which gives the walk's own cycle count.
+        if (grant_max == 0)
+          wait_target <= 0;
+        else
+          wait_target <= ($urandom % 4 == 0) ? $urandom % (grant_max + 1) : $urandom % 3;
       end
-      if (s1_req && (s1_we || s1_addr < 8'(EDGE_REC_BASE) || s1_addr > 8'(EDGE_REC_BASE + 15)))
-        fail($sformatf("side port access we %0d addr %0d", s1_we, s1_addr));
-      if (held_req && (!s1_req || s1_addr != held_addr))
+      if (held_req && (!s1_req || s1_addr != held_addr || s1_we != held_we || (held_we && s1_wdata != held_wdata)))
         fail("side port request dropped or changed before its grant");
       held_req <= s1_req && !s1_gnt;
       held_addr <= s1_addr;
+      held_we <= s1_we;
+      held_wdata <= s1_wdata;
     end
-    if (s1_gnt)
-      s1_rdata <= records[s1_addr - 8'(EDGE_REC_BASE)];
-    else
-      s1_rdata <= {$urandom, $urandom, $urandom, $urandom};
   end
 
-  // random back-pressure on the entries
+  // edge words that the walk may touch
+  // Records are read-only and entry words must be written in this walk before they are read back.
+  logic [127:0] edge_words [EDGE_REC_BASE:EDGE_ALN_BASE + 15];
+  bit           entry_written [16];
+
+  function automatic bit is_record(input logic [7:0] address);
+    return int'(address) >= EDGE_REC_BASE && int'(address) < EDGE_ALN_BASE;
+  endfunction
+
+  function automatic bit is_entry(input logic [7:0] address);
+    return int'(address) >= EDGE_ALN_BASE && int'(address) < EDGE_ALN_BASE + 16;
+  endfunction
+
+  // scramble the entry words for a new walk
+  task automatic fill_entry_words();
+    for (int w = 0; w < 16; w++) begin
+      edge_words[EDGE_ALN_BASE + w] = {$urandom, $urandom, $urandom, $urandom};
+      entry_written[w] = 1'b0;
+    end
+  endtask
+
+  // check a written entry word against the expected entries
+  task automatic check_entry_word(input int w, input logic [127:0] data);
+    for (int slot = 0; slot < 8; slot++) begin
+      int n = 8 * w + slot;
+      if (n < int'(info[0]) && data[16 * slot +: 16] != expected[n])
+        fail($sformatf("entry word %0d slot %0d is %04h, expected %04h", EDGE_ALN_BASE + w, slot,
+                       data[16 * slot +: 16], expected[n]));
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (rst_n && s1_req && !held_req && !is_entry(s1_addr) && (s1_we || !is_record(s1_addr)))
+      fail($sformatf("side port %s of edge word %0d", s1_we ? "write" : "read", s1_addr));
+    if (start && rst_n && length != 8'd0 && !busy)
+      fill_entry_words();
+    s1_rdata <= {$urandom, $urandom, $urandom, $urandom};
+    if (rst_n && s1_gnt) begin
+      if (s1_we && is_entry(s1_addr)) begin
+        edge_words[s1_addr] = s1_wdata;
+        entry_written[4'(s1_addr - 8'(EDGE_ALN_BASE))] = 1'b1;
+        check_entry_word(int'(s1_addr) - EDGE_ALN_BASE, s1_wdata);
+        if (started && walk_end < 0 && int'(s1_addr) - EDGE_ALN_BASE == (int'(info[0]) - 1) / 8) begin
+          walk_end = now - start_time;
+          taken_at_end = received;
+        end
+      end else if (!s1_we && is_entry(s1_addr)) begin
+        if (!entry_written[4'(s1_addr - 8'(EDGE_ALN_BASE))])
+          fail($sformatf("entry word %0d read before it was written", s1_addr));
+        s1_rdata <= edge_words[s1_addr];
+      end else if (!s1_we && is_record(s1_addr)) begin
+        s1_rdata <= edge_words[s1_addr];
+      end
+    end
+  end
+
+  // count cycles from the start of the walk
+  always @(posedge clk) begin
+    now <= now + 1;
+    if (walking && start && rst_n && length != 8'd0 && !busy) begin
+      start_time <= now;
+      started <= 1'b1;
+    end
+    if (started && busy_fall < 0 && !busy)
+      busy_fall <= now - start_time;
+  end
+
+  // random back-pressure on the entries, or none taken while the hold lasts
+  logic holding;
+
+  assign holding = hold_cycles > 0 && walking && (!started || now - start_time < hold_cycles);
+
   always @(posedge clk)
-    aln_ready <= ($urandom % 100) < ready_percent;
+    aln_ready <= ($urandom % 100) < ready_percent && !holding;
 
   // check every entry and its hold under back-pressure
   logic        stall_valid;
@@ -164,14 +246,6 @@ module tb_traceback;
         received <= received + 1;
       end
     end
-  end
-
-  // count cycles and walk steps
-  always @(posedge clk) begin
-    if (walking)
-      walk_cycles <= walk_cycles + 1;
-    if (walking && u_walk.advance)
-      walk_steps <= walk_steps + 1;
   end
 
   // load the pointer store the way the core does
@@ -219,8 +293,10 @@ module tb_traceback;
   // start the walk and wait for it
   task automatic run_walk(input int stop_after);
     received = 0;
-    walk_cycles = 0;
-    walk_steps = 0;
+    started = 1'b0;
+    walk_end = -1;
+    busy_fall = -1;
+    taken_at_end = 0;
     walking = 1'b1;
     @(negedge clk);
     start = 1'b1;
@@ -230,12 +306,14 @@ module tb_traceback;
     start = 1'b0;
     length = 8'($urandom);
     nodes = 9'($urandom);
-    for (int cycle = 0; cycle < 400000; cycle++) begin
+    for (int cycle = 0; cycle < WALK_TIMEOUT; cycle++) begin
       @(posedge clk);
       if (stop_after > 0 && cycle == stop_after)
         break;
-      if (!busy && received > 0)
+      if (busy_fall >= 0)
         break;
+      if (cycle == WALK_TIMEOUT - 1)
+        fail($sformatf("walk still busy after %0d cycles", WALK_TIMEOUT));
     end
     walking = 1'b0;
   endtask
@@ -257,9 +335,18 @@ module tb_traceback;
       ready_percent = 60;
     if (!$value$plusargs("reset_after=%d", reset_after))
       reset_after = 0;
+    if (!$value$plusargs("hold=%d", hold_cycles))
+      hold_cycles = 0;
     $readmemh({case_dir, "/", case_name, ".stream.hex"}, stream);
     $readmemh({case_dir, "/", case_name, ".image.hex"}, image);
     $readmemh({case_dir, "/", case_name, ".rec.hex"}, records);
+    for (int w = 0; w < 16; w++)
+      edge_words[EDGE_REC_BASE + w] = records[w];
+    fill_entry_words();
+    now = 0;
+    started = 1'b0;
+    busy_fall = -1;
+    walk_end = -1;
     $readmemh({case_dir, "/", case_name, ".aln.hex"}, expected);
     $readmemh({case_dir, "/", case_name, ".info.hex"}, info);
     wait_target = 0;
@@ -297,9 +384,20 @@ module tb_traceback;
       fail($sformatf("%0d entries for L %0d", received, info[0]));
     if (busy)
       fail("busy after the last entry");
-    $display("%s: L %0d M %0d, %0d entries and %0d steps in %0d cycles (%.2f a residue, %.2f a step)",
-             case_name, info[0], info[1], received, walk_steps, walk_cycles, real'(walk_cycles) / real'(info[0]),
-             real'(walk_cycles) / real'(walk_steps));
+    if (walk_end < 0)
+      fail("the word of the last entry was never written");
+    if (hold_cycles > 0 && (walk_end < 0 || walk_end >= hold_cycles))
+      fail($sformatf("last entry written after %0d cycles, not within the %0d cycles of aln_ready low",
+                     walk_end, hold_cycles));
+
+    // check that the engine stays quiet once busy has fallen
+    repeat (8) begin
+      @(negedge clk);
+      if (busy || aln_valid || s1_req || walk_ce)
+        fail("traceback active after busy fell");
+    end
+    $display("%s: L %0d M %0d, walk end %0d cycles, busy falls %0d cycles, %0d of %0d entries taken at walk end",
+             case_name, info[0], info[1], walk_end, busy_fall, taken_at_end, received);
     if (errors == 0)
       $display("PASS %s", case_name);
     else
