@@ -438,6 +438,7 @@ Hold ``rst_n`` low for at least 8 cycles of ``clk``.
 That covers two synchronizer cycles, the three-register pipeline to the lanes and one cycle in which every register is cleared.
 The synchronizer and the top's register put the reset on the logic three cycles after ``rst_n`` falls.
 From then on, while ``rst_n`` is low, ``s_axis_tready``, ``m_axis_tvalid`` and ``m_axis_tlast`` are low, and a beat taken in the three cycles before is lost with the reset.
+These three port registers are cleared from the synchronizer's output, one cycle ahead of the rest of the top, because a register cleared by the top's reset falls only one cycle after the reset has reached the logic.
 After ``rst_n`` rises, ``s_axis_tready`` stays low for 6 more cycles, until the lanes have left reset, so no port accepts a transfer while the logic behind it is in reset.
 
 Reset clears the profile-valid flag, the queue, every handshake and state machine and the configuration registers.

@@ -5,6 +5,7 @@ module pdd_ingress
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              port_rst_n,
   input  logic              port_open,
 
   input  logic [127:0]      s_axis_tdata,
@@ -64,13 +65,17 @@ module pdd_ingress
   assign count_next = count + {1'b0, push} - {1'b0, pop};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       count <= '0;
-      s_axis_tready <= 1'b0;
-    end else begin
+    else
       count <= count_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_rst_n)
+      s_axis_tready <= 1'b0;
+    else
       s_axis_tready <= port_open && count_next != 2'd2;
-    end
   end
 
   // head beat fields

@@ -5,6 +5,7 @@ module pdd_packer
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
 
   input  logic             job_valid_in,
   input  logic             job_error_in,
@@ -287,17 +288,19 @@ module pdd_packer
   assign out_free = !m_axis_tvalid || m_axis_tready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n)
       m_axis_tvalid <= 1'b0;
+    else if (out_free)
+      m_axis_tvalid <= spare_valid || beat_go;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
       spare_valid <= 1'b0;
-    end else begin
-      if (out_free)
-        m_axis_tvalid <= spare_valid || beat_go;
-      if (out_free)
-        spare_valid <= 1'b0;
-      else if (beat_go)
-        spare_valid <= 1'b1;
-    end
+    else if (out_free)
+      spare_valid <= 1'b0;
+    else if (beat_go)
+      spare_valid <= 1'b1;
   end
 
   // Tie the beat bits that are 0 in every record type instead of registering them. These are bits 7:3,
@@ -325,7 +328,7 @@ module pdd_packer
 
   // clear TLAST in reset so that no egress control is unknown
   always_ff @(posedge clk)
-    if (!rst_n)
+    if (!rst_n || !port_rst_n)
       m_axis_tlast <= 1'b0;
     else if (out_free && (spare_valid || beat_go))
       m_axis_tlast <= spare_valid ? spare_last : beat_last;

@@ -4,6 +4,7 @@ module pdd_reset (
   input  logic       clk,
   input  logic       rst_n,
   output logic       top_rst_n,
+  output logic       port_rst_n,
   output logic [3:0] lane_rst_n,
   output logic       port_open
 );
@@ -16,6 +17,10 @@ module pdd_reset (
     .d   (rst_n),
     .q   (sync_rst_n)
   );
+
+  // Clear the port handshakes from the synchronizer, one cycle ahead of the logic behind them, so that no
+  // port takes a beat in the cycle in which the reset reaches the logic.
+  assign port_rst_n = sync_rst_n;
 
   // top logic reset
   always_ff @(posedge clk)

@@ -20,6 +20,7 @@ module pdd_top
 
   // resets
   logic       top_rst_n;
+  logic       port_rst_n;
   logic [3:0] lane_rst_n;
   logic       port_open;
 
@@ -27,6 +28,7 @@ module pdd_top
     .clk        (clk),
     .rst_n      (rst_n),
     .top_rst_n  (top_rst_n),
+    .port_rst_n (port_rst_n),
     .lane_rst_n (lane_rst_n),
     .port_open  (port_open)
   );
@@ -51,6 +53,7 @@ module pdd_top
   pdd_ingress u_ingress (
     .clk               (clk),
     .rst_n             (top_rst_n),
+    .port_rst_n        (port_rst_n),
     .port_open         (port_open),
     .s_axis_tdata      (s_axis_tdata),
     .s_axis_tlast      (s_axis_tlast),
@@ -538,6 +541,7 @@ module pdd_top
   pdd_packer u_packer (
     .clk           (clk),
     .rst_n         (top_rst_n),
+    .port_rst_n    (port_rst_n),
     .job_valid_in  (job_valid),
     .job_error_in  (job_error),
     .job_used_in   (job_used),
