@@ -40,9 +40,9 @@ module pdd_ingress
     PARSE_DROP
   } parse_t;
 
-  // reset values: margins 64, thresholds 512, scores 0
+  // reset values: flag margin 8, flag nearness 64, thresholds 512, scores 0
   function automatic logic [15:0] cfg_reset(input int index);
-    return index >= 11 ? 16'd512 : index >= 9 ? 16'd64 : 16'd0;
+    return index >= 11 ? 16'd512 : index == 10 ? 16'd64 : index == 9 ? 16'd8 : 16'd0;
   endfunction
 
   // port buffer, written straight from the pins; the head is always slot 0
