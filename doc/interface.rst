@@ -36,6 +36,7 @@ Ingress packets
 
 The first beat of a packet is its header, and bits 3 to 0 of the header give its type.
 A packet ends at the beat with TLAST.
+Bits that no field uses are ignored.
 
 ===========  ===============  ====================================================
 Type         Packet           Length
@@ -93,7 +94,8 @@ Bits       Field      Meaning
 Residue r (0 to L - 1) is bits ``5(r mod 24) + 4`` to ``5(r mod 24)`` of residue beat r / 24.
 Codes 0 to 19 are the 20 amino acids in the profile's emission order, and codes 20 to 31 (degenerate and unknown residues) score 0 at every node.
 A header with L = 0 or L above 128 is treated as 128.
-The queue holds about 20 full-size envelopes, and ``s_axis_tready`` stays low while it has no room for another.
+The queue holds about 20 full-size envelopes.
+An envelope header waits at the ingress until 12 queue words, the room of a full-size envelope, are free, and ``s_axis_tready`` falls while it waits, after at most one more beat.
 
 Egress records
 --------------
@@ -156,9 +158,9 @@ Bits       Field        Meaning
 Configuration registers
 -----------------------
 
-=====  ==================  ========  =================================================
+=====  ==================  ========  ==================================================================================================================================
 Index  Name                Reset     Use
-=====  ==================  ========  =================================================
+=====  ==================  ========  ==================================================================================================================================
 0      ``tNN``             0         N to N
 1      ``tNB``             0         N to B
 2      ``tEC``             0         E to C
@@ -168,11 +170,11 @@ Index  Name                Reset     Use
 6      ``tJJ``             0         J to J
 7      ``tJB``             0         J to B
 8      ``entry``           0         B to any M, local entry score
-9      ``flag_margin``     64        multihit flag margin, 1/16 bit, unsigned
+9      ``flag_margin``     8         multihit flag margin, 1/16 bit, unsigned
 10     ``flag_near``       64        multihit flag nearness to T, 1/16 bit, unsigned
-11     ``begin_thr``       512       domain begin threshold, 10-bit probability
-12     ``end_thr``         512       domain end threshold, 10-bit probability
-=====  ==================  ========  =================================================
+11     ``begin_thr``       512       domain begin threshold, 10-bit probability, compared as a 16-bit unsigned value, so a value above 1023 never opens or closes a domain
+12     ``end_thr``         512       domain end threshold, 10-bit probability, compared as a 16-bit unsigned value, so a value above 1023 never opens or closes a domain
+=====  ==================  ========  ==================================================================================================================================
 
 Scores are 16-bit two's complement in 1/16 bit, with 0x8000 as minus infinity.
 

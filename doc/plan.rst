@@ -178,6 +178,10 @@ A row is never flagged when ``Bx(i-1)``, ``BB(i-1)`` or T is MINF.
 The second condition keeps a long single domain from being flagged: there the exact J is high only because the same domain is still running, and a new domain beginning in its middle would carry little of the mass.
 The envelope's flag is the OR of its rows' flags, and it is sent with every domain record so that the host can rescore that envelope in software.
 
+The reset values are 8 for ``flag_margin`` (half a bit) and 64 for ``flag_near``.
+Where a tandem repeat's first copy ends in the first row of a strip, its second copy's exact begin score exceeds the used one by about one matched residue's score, which was 13 or more in the generated cases, and each further row of the strip adds about as much again.
+A single-domain envelope stays at 8 or less in almost every case, so the margin of 8 flags every generated tandem repeat whose records the rule changes and about one single-domain envelope in a thousand (the run records give the counts).
+
 OA fill
 ~~~~~~~
 
@@ -241,6 +245,7 @@ The top defines domains from the posterior records of each envelope with the thr
 It scans the residues in order.
 While no domain is open, a residue with ``begin(i) >= begin_thr`` opens one.
 While a domain is open, every residue adds ``match(i)`` to its sum, and a residue with ``end(i) >= end_thr`` closes it, which can be the residue that opened it.
+Each residue is taken once, so the residue that closes a domain never opens the next one.
 A domain still open after residue L closes there.
 Each closed domain gives one domain record with its start, end, match sum and the envelope's flag.
 
