@@ -14,6 +14,11 @@ CASES_DIR = os.path.join(ROOT, "tests", "cases")
 PES = 8
 SWEEP_GAP = 4
 BATCH_START = 100
+MEASURE_IDLE = 400
+
+# Reset modes of the bench. The pin falls at an edge, or, with the egress stalled on a packet's last
+# beat and a beat offered on the ingress, half a cycle after an edge or just before one.
+RESET_AT_EDGE, RESET_HALF, RESET_BEFORE = 0, 1, 2
 
 
 # synthetic profiles and sequences
@@ -46,6 +51,42 @@ def make_extreme_profile(rng, nodes):
     extreme = model.Profile(rows)
     extreme.consensus = profile.consensus
     return extreme
+
+
+def make_deletion_profile(rng, nodes):
+    profile = make_profile(rng, nodes)
+    rows = [list(node) for node in profile.nodes]
+
+    # Make deletions cheap at every node, so that optimal-accuracy paths take long D runs.
+    for row in rows:
+        row[model.F_MD] = -rng.randint(8, 20)
+        row[model.F_DM] = -rng.randint(0, 4)
+        row[model.F_DD] = -rng.randint(0, 3)
+    cheap = model.Profile(rows)
+    cheap.consensus = profile.consensus
+    return cheap
+
+
+def make_delete_run_profile(nodes=256):
+    # Only node 1 (code 0) and node M (code 1) emit well, and only the delete chain joins them, so
+    # every domain is two residues with a D run over nodes 2 to M - 1 between them.
+    rows = []
+    for k in range(1, nodes + 1):
+        row = [-200] * model.FIELDS
+        row[model.F_DD] = 0
+        if k == 1:
+            row[0] = 100
+            row[model.F_MD] = -8
+        if k == nodes - 1:
+            row[model.F_DM] = 0
+        if k == nodes:
+            row[1] = 100
+        rows.append(row)
+    return model.Profile(rows)
+
+
+def delete_run_config():
+    return model.Config(tNN=-1, tNB=-100, tEC=-16, tEJ=0, tCC=-1, tCT=0, tJJ=-50, tJB=0, entry=-16)
 
 
 def make_config(nodes, length=100, **extra):
@@ -101,6 +142,9 @@ def domain_envelope(rng, profile, length, domains=1, substitution=0.12, indel=0.
 class Stream:
     def __init__(self):
         self.items = []
+        self.envelopes = 0
+        self.phases = {}
+        self.batches = []
 
     def config(self, config):
         for index, value in config.words():
@@ -117,9 +161,25 @@ class Stream:
 
     def envelope(self, ident, residues):
         self.items += model.envelope_beats(ident, residues)
+        self.envelopes += 1
 
-    def reset(self, cycles=8):
-        self.items.append((model.TAG_RESET, cycles))
+    def reset(self, cycles=8, mode=RESET_AT_EDGE):
+        self.items.append((model.TAG_RESET, cycles | mode << 32))
+
+    def idle(self, cycles):
+        self.items.append((model.TAG_IDLE, cycles))
+
+    def measured(self, name, envelopes):
+        # Send the first envelope alone so that it forms a batch of its own. The rest then wait in
+        # the queue, so that every later batch takes four and each fourth envelope heads one.
+        phase = len(self.phases) + 1
+        self.phases[phase] = name
+        for n, (ident, residues) in enumerate(envelopes):
+            if n % 4 == 1:
+                self.batches.append((phase, self.envelopes))
+            self.envelope(ident, residues)
+            if n == 0:
+                self.idle(MEASURE_IDLE)
 
 
 # cases
@@ -128,17 +188,50 @@ def case_workload():
     rng = random.Random(101)
     profile = make_profile(rng, 256)
     stream = Stream()
+
+    # full-size envelopes with one or two domains
     stream.config(make_config(256, 128))
     stream.profile(profile)
-    for n in range(12):
-        stream.envelope(0x1000 + n, domain_envelope(rng, profile, 128, domains=1 + n % 2))
+    envelopes = [(0x1000 + n, domain_envelope(rng, profile, 128, domains=1 + n % 2)) for n in range(12)]
+    stream.measured("domains", envelopes)
+
+    # random residues against a profile with cheap deletions
+    rng = random.Random(112)
+    stream.config(make_config(256, 128))
+    stream.profile(make_deletion_profile(rng, 256))
+    envelopes = [(0x1100 + n, background(rng, 128)) for n in range(13)]
+    stream.measured("cheap-deletes", envelopes)
+
+    # Each walk of this profile takes 16 D runs of 254 steps, one in each strip.
+    stream.config(delete_run_config())
+    stream.profile(make_delete_run_profile())
+    envelopes = [(n, [r % 2 for r in range(128)]) for n in range(13)]
+    stream.measured("delete-runs", envelopes)
     return stream, {"workload": 1}
 
 
+def flag_margin_profile():
+    rows = []
+    for k in range(1, 9):
+        emission = [-32] * 20
+        emission[k - 1] = 40
+        rows.append(emission + [-2, -80, -80, -16, -32, -16, -32])
+    return model.Profile(rows)
+
+
 def case_dr1_tandem():
+    stream = Stream()
+
+    # Leave the flag and threshold registers at their reset values. Rows 10 to 12 of this envelope
+    # gain 17 to 21 over the strip's begin score, which the reset margin of 8 flags and 64 would not.
+    config = model.Config(tNN=-3, tNB=-49, tEC=-16, tEJ=-16, tCC=-3, tCT=-49, tJJ=-3, tJB=-49, entry=-83)
+    for index, value in config.words()[:9]:
+        stream.write(index, value)
+    stream.profile(flag_margin_profile())
+    stream.envelope(0x22, [0, 0, 1, 2, 11, 4, 11, 6, 7, 0, 1, 2, 3, 4, 5, 6, 7, 9, 6, 6, 2, 2])
+
     rng = random.Random(102)
     profile = make_profile(rng, 48)
-    stream = Stream()
     stream.config(make_config(48, 96))
     stream.profile(profile)
 
@@ -190,6 +283,13 @@ def case_dr3_reset():
     profile_a = make_profile(rng, 128)
     profile_b = make_profile(rng, 200)
     stream = Stream()
+
+    # Reset while an error record waits on a stalled egress and the ingress offers a beat, once
+    # with the pin falling half a cycle after an edge and once just before one.
+    stream.envelope(0x40f0, [0, 1, 2, 3, 4])
+    stream.reset(8, RESET_HALF)
+    stream.envelope(0x40f1, [5, 6, 7, 8, 9])
+    stream.reset(8, RESET_BEFORE)
     stream.config(make_config(128, 24))
     stream.profile(profile_a)
     stream.envelope(0x4001, domain_envelope(rng, profile_a, 20))
@@ -205,7 +305,7 @@ def case_dr3_reset():
     stream.profile(profile_b)
     for n, length in enumerate((16, 40, 29, 33)):
         stream.envelope(0x4010 + n, domain_envelope(rng, profile_b, length))
-    return stream, {"resets": 1}
+    return stream, {"resets": 3}
 
 
 def case_dr7_codes():
@@ -404,7 +504,7 @@ def summarize(items):
             elif kind == "profile":
                 summary["nodes"] = event[1].length
             elif kind == "reset":
-                summary["cycles"] += event[1] + 6
+                summary["cycles"] += (event[1] & 0xFFFFFFFF) + 6
     close()
     return summary
 
@@ -450,11 +550,26 @@ def generate(name, out_dir):
     summary["lane_pes"] = PES
     summary.update(extra)
 
+    # check that each measured batch is headed by a full-size result
+    firsts, first = [], True
+    for tag, data in out:
+        if tag in (model.TAG_BEAT, model.TAG_LAST):
+            if first:
+                firsts.append(data)
+            first = tag == model.TAG_LAST
+    for phase, index in stream.batches:
+        if firsts[index] & 15 != model.REC_HEADER or firsts[index] >> 24 & 255 != model.MAX_RESIDUES:
+            raise ValueError("%s: packet %d heads a batch but is no full-size result" % (name, index))
+
     write_hex(os.path.join(out_dir, name + ".in.hex"), stream.items)
     write_hex(os.path.join(out_dir, name + ".out.hex"), out)
     with open(os.path.join(out_dir, name + ".info"), "w") as handle:
         for key, value in summary.items():
             handle.write("%s %s\n" % (key, value))
+        for phase, phase_name in stream.phases.items():
+            handle.write("phase %d %s\n" % (phase, phase_name))
+        for phase, index in stream.batches:
+            handle.write("batch %d %d\n" % (phase, index))
     return summary
 
 

@@ -128,7 +128,7 @@ class Profile:
 
 CONFIG_NAMES = ["tNN", "tNB", "tEC", "tEJ", "tCC", "tCT", "tJJ", "tJB", "entry",
                 "flag_margin", "flag_near", "begin_thr", "end_thr"]
-CONFIG_RESET = [0, 0, 0, 0, 0, 0, 0, 0, 0, 64, 64, 512, 512]
+CONFIG_RESET = [0, 0, 0, 0, 0, 0, 0, 0, 0, 8, 64, 512, 512]
 
 
 class Config:

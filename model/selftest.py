@@ -445,7 +445,53 @@ def check_flags():
     domains = model.define_domains(single.records, 512, 512)
     check("single domain found as one domain %s" % domains, len(domains) == 1
           and abs(domains[0][0] - 41) <= 2 and abs(domains[0][1] - 88) <= 2)
+
+    # the envelope that runs at the reset values of the flag registers
+    margin = results[0x22]
+    rows = [i for i in range(1, margin.L + 1) if margin.flag[i]]
+    check("flag_margin resets to 8", model.Config().flag_margin == 8)
+    check("reset margin flags rows %s of envelope 0022" % rows, margin.env_flag == 1 and rows == [10, 11, 12])
+    _, _, residues, profile, cfg = [event for event in envelopes if event[1] == 0x22][0]
+    wide = cfg.copy()
+    wide.flag_margin = 64
+    check("a margin of 64 leaves envelope 0022 unflagged",
+          model.score_envelope(profile, wide, residues).env_flag == 0)
     return results
+
+
+def delete_steps(r):
+    steps, state, position = 0, model.ST_N, 0
+    while True:
+        if state in (model.ST_N, model.ST_J):
+            if position == r.L:
+                return steps
+            if (r.nb if state == model.ST_N else r.jb)[position]:
+                state, i, k = model.ST_M, position + 1, r.entry[position]
+            else:
+                position += 1
+            continue
+        nibble = r.ptr[i][k]
+        if state == model.ST_M:
+            step = ((model.ST_M, i + 1, k + 1), (model.ST_I, i + 1, k), (model.ST_D, i, k + 1), None)[nibble & 3]
+        elif state == model.ST_I:
+            step = ((model.ST_M, i + 1, k + 1), (model.ST_I, i + 1, k))[nibble >> 2 & 1]
+        else:
+            steps += 1
+            step = ((model.ST_M, i + 1, k + 1), (model.ST_D, i, k + 1))[nibble >> 3 & 1]
+        if step is not None and step[1] <= r.L and step[2] <= r.nodes:
+            state, i, k = step
+        elif r.ej[i]:
+            state, position = model.ST_J, i
+        else:
+            return steps
+
+
+def check_delete_runs():
+    profile = gen_cases.make_delete_run_profile()
+    r = model.score_envelope(profile, gen_cases.delete_run_config(), [n % 2 for n in range(128)])
+    starts = sum(entry == model.ST_M << 13 for entry in r.alignment)
+    steps = delete_steps(r)
+    check("delete-run walk: %d domains, %d D steps" % (starts, steps), starts == 16 and steps == 16 * 254)
 
 
 def check_stream():
@@ -519,6 +565,9 @@ def main():
 
     print("stream", flush=True)
     check_stream()
+
+    print("workload walks", flush=True)
+    check_delete_runs()
 
     print("%d passed, %d failed" % (passed, failed))
     sys.exit(1 if failed else 0)

@@ -13,15 +13,24 @@ module pdd_top_tb;
 
   localparam int CASE_WORDS = 1 << 17;
   localparam int MAX_SECTIONS = 64;
-  localparam int MAX_HEADERS = 4096;
+  localparam int MAX_MARKS = 256;
+  localparam int MAX_PHASES = 256;
 
   // reset timing
   localparam int RESET_CYCLES = 8;
   localparam int READY_LOW_CYCLES = 6;
+  localparam int PORT_WAIT_LIMIT = 4096;
+  localparam realtime RESET_SKEW = 0.05;
 
-  // The pin reset passes two synchronizer flops and one register before the top's logic
-  // clears on the next edge, so outputs are judged low from the fifth edge of a reset.
-  localparam int RESET_ACT_CYCLES = 4;
+  // The reset reaches the logic at the third edge that sees the pin low. Outputs are sampled
+  // before each edge's update, so they are judged low from the fourth edge of a reset.
+  localparam int RESET_ACT_CYCLES = 3;
+
+  // reset modes: the pin moves at an edge, or, with the egress stalled on a last beat and a
+  // beat offered on the ingress, half a cycle after an edge or just before one
+  localparam int RESET_AT_EDGE = 0;
+  localparam int RESET_HALF = 1;
+  localparam int RESET_BEFORE = 2;
 
   // one full-size batch, with room for batch start and traceback
   localparam int STRIP_COUNT = (128 + LANE_PES - 1) / LANE_PES;
@@ -39,6 +48,7 @@ module pdd_top_tb;
   localparam int PHASE_RUN = 1;
   localparam int PHASE_DONE = 2;
   localparam int PHASE_TAIL = 3;
+  localparam int PHASE_PORT_WAIT = 4;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -107,7 +117,10 @@ module pdd_top_tb;
   int     in_index = 0;
   int     idle_left = -1;
   int     reset_length = RESET_CYCLES;
+  int     reset_mode = RESET_AT_EDGE;
   int     reset_edges = 0;
+  int     port_wait = 0;
+  int     lost_beats = 0;
   int     since_rise = 0;
   bit     judging = 1'b0;
   bit     reset_mapped = 1'b0;
@@ -140,9 +153,19 @@ module pdd_top_tb;
   bit     hold_pending = 1'b0;
   logic [127:0] hold_data = '0;
   logic   hold_last = 1'b0;
-  int     header_count = 0;
-  longint header_cycle [MAX_HEADERS];
-  bit     header_full [MAX_HEADERS];
+  bit     hold_ready = 1'b0;
+
+  // batches of the sustained workload, each headed by a marked result packet
+  int     mark_count = 0;
+  int     mark_next = 0;
+  int     mark_packet [MAX_MARKS];
+  int     mark_phase [MAX_MARKS];
+  int     section_first_packet [MAX_SECTIONS];
+  string  phase_name [MAX_PHASES];
+  bit     phase_used [MAX_PHASES];
+  longint phase_last [MAX_PHASES];
+  longint phase_worst [MAX_PHASES];
+  int     phase_intervals [MAX_PHASES];
 
   // queue-full evidence
   int     full_streak = 0;
@@ -178,6 +201,16 @@ module pdd_top_tb;
     return (a + b - 1) / b;
   endfunction
 
+  // ASCII name, high byte first, without its leading zeros
+  function automatic string text_of(input logic [119:0] bits);
+    string text;
+    text = "";
+    for (int b = 14; b >= 0; b--)
+      if (bits[8 * b +: 8] != 8'h00)
+        text = $sformatf("%s%c", text, bits[8 * b +: 8]);
+    return text;
+  endfunction
+
   // beats expected once the first count envelopes of the section are answered
   function automatic int expected_through(input int count);
     int first;
@@ -196,7 +229,9 @@ module pdd_top_tb;
     string info_name;
     string line;
     string key;
+    string text;
     int value;
+    int packet;
     int fd;
     int in_resets;
     int out_resets;
@@ -242,7 +277,15 @@ module pdd_top_tb;
     end
     $fclose(fd);
 
-    // read the information file
+    for (int n = 0; n < MAX_PHASES; n++) begin
+      phase_name[n] = "";
+      phase_used[n] = 1'b0;
+      phase_last[n] = -1;
+      phase_worst[n] = 0;
+      phase_intervals[n] = 0;
+    end
+
+    // read the information file, with the workload's phases and the packets that head its batches
     fd = $fopen(info_name, "r");
     if (fd == 0) begin
       finish_fail({"cannot open ", info_name});
@@ -252,7 +295,26 @@ module pdd_top_tb;
       line = "";
       if ($fgets(line, fd) == 0)
         break;
-      if ($sscanf(line, "%s %d", key, value) == 2) begin
+      if ($sscanf(line, "%s", key) != 1)
+        continue;
+      if (key == "phase") begin
+        if ($sscanf(line, "%s %d %s", key, value, text) != 3 || value <= 0 || value >= MAX_PHASES) begin
+          finish_fail({info_name, ": cannot read ", line});
+          return;
+        end
+        phase_name[value] = text;
+        phase_used[value] = 1'b1;
+      end else if (key == "batch") begin
+        if ($sscanf(line, "%s %d %d", key, value, packet) != 3 || value <= 0 || value >= MAX_PHASES
+            || !phase_used[value] || mark_count >= MAX_MARKS
+            || (mark_count > 0 && packet <= mark_packet[mark_count - 1])) begin
+          finish_fail({info_name, ": cannot read ", line});
+          return;
+        end
+        mark_phase[mark_count] = value;
+        mark_packet[mark_count] = packet;
+        mark_count++;
+      end else if ($sscanf(line, "%s %d", key, value) == 2) begin
         if (key == "envelopes")
           info_envelopes = value;
         else if (key == "full_size")
@@ -307,6 +369,7 @@ module pdd_top_tb;
     // split the expected stream into sections at the reset tags
     out_resets = 0;
     section_start[0] = 0;
+    section_first_packet[0] = 0;
     packet_index = 0;
     for (int i = 0; i < CASE_WORDS; i++) begin
       logic [3:0] tag;
@@ -329,6 +392,7 @@ module pdd_top_tb;
           return;
         end
         section_start[out_resets] = i + 1;
+        section_first_packet[out_resets] = out_packets;
         packet_index = 0;
       end else begin
         finish_fail($sformatf("%s line %0d: tag %h is not allowed", out_name, i + 1, tag));
@@ -435,12 +499,9 @@ module pdd_top_tb;
       finish_fail($sformatf("egress beat %0d of section %0d (packet %0d): expected %032h last %0b, seen %032h last %0b",
                             position, section, packets_seen, word[127:0], word[128], data, last));
 
-    // note result headers for the workload figure
-    if (out_first && data[3:0] == 4'd1 && header_count < MAX_HEADERS) begin
-      header_cycle[header_count] = cycle;
-      header_full[header_count] = (data[31:24] == 8'd128);
-      header_count++;
-    end
+    if (out_first && mark_next < mark_count
+        && mark_packet[mark_next] == section_first_packet[section] + packets_seen)
+      take_mark(data);
     out_first = last;
     if (last)
       packets_seen++;
@@ -453,40 +514,49 @@ module pdd_top_tb;
     end
   endtask
 
-  // interval between consecutive full-size batches, first batch left out
-  task automatic report_workload();
-    longint batch_first [MAX_HEADERS];
-    bit     batch_full [MAX_HEADERS];
-    int     batches;
+  // time the batch that a marked envelope heads against the phase's batch before it
+  task automatic take_mark(input logic [127:0] data);
+    int phase;
     longint interval;
-    longint worst;
-    int     intervals;
-    batches = 0;
-    for (int h = 0; h < header_count; h++) begin
-      if (h == 0 || header_cycle[h] - header_cycle[h - 1] > BATCH_CYCLES / 8) begin
-        batch_first[batches] = header_cycle[h];
-        batch_full[batches] = header_full[h];
-        batches++;
-      end else if (!header_full[h]) begin
-        batch_full[batches - 1] = 1'b0;
-      end
-    end
-    worst = 0;
-    intervals = 0;
-    for (int b = 2; b < batches; b++) begin
-      if (batch_full[b] && batch_full[b - 1]) begin
-        interval = batch_first[b] - batch_first[b - 1];
-        $display("batch %0d: result headers %0d cycles after batch %0d", b, interval, b - 1);
-        if (interval > worst)
-          worst = interval;
-        intervals++;
-      end
-    end
-    if (intervals == 0) begin
-      finish_fail($sformatf("workload: %0d batches, too few full-size batches to measure", batches));
+    phase = mark_phase[mark_next];
+    mark_next++;
+    if (data[3:0] != 4'd1 || data[31:24] != 8'd128) begin
+      finish_fail($sformatf("workload %s: marked packet %0d begins %032h, not a full-size result header",
+                            phase_name[phase], mark_packet[mark_next - 1], data));
       return;
     end
-    $display("%0d full-size envelopes in %0d batches", full_size_sent, batches);
+    if (phase_last[phase] >= 0) begin
+      interval = cycle - phase_last[phase];
+      $display("workload %s: batch of envelope %04h, result header %0d cycles after the batch before",
+               phase_name[phase], data[23:8], interval);
+      if (interval > phase_worst[phase])
+        phase_worst[phase] = interval;
+      phase_intervals[phase]++;
+    end
+    phase_last[phase] = cycle;
+  endtask
+
+  // worst batch period over every phase
+  task automatic report_workload();
+    longint worst;
+    worst = 0;
+    if (mark_next != mark_count) begin
+      finish_fail($sformatf("workload: %0d of %0d marked result packets seen", mark_next, mark_count));
+      return;
+    end
+    for (int n = 0; n < MAX_PHASES; n++) begin
+      if (phase_used[n]) begin
+        if (phase_intervals[n] == 0) begin
+          finish_fail($sformatf("workload %s: no pair of full-size batches to measure", phase_name[n]));
+          return;
+        end
+        $display("workload %s: worst %0d cycles over %0d batch periods", phase_name[n], phase_worst[n],
+                 phase_intervals[n]);
+        if (phase_worst[n] > worst)
+          worst = phase_worst[n];
+      end
+    end
+    $display("%0d full-size envelopes, %0d marked batches", full_size_sent, mark_count);
     $display("FIGURE envelope_cycles %0d", worst);
     $display("FIGURE lane_pes %0d", LANE_PES);
   endtask
@@ -538,15 +608,29 @@ module pdd_top_tb;
           reset_length = int'(word[31:0]);
           if (reset_length < RESET_CYCLES)
             reset_length = RESET_CYCLES;
+          reset_mode = int'(word[35:32]);
           reset_mapped = 1'b1;
           reset_edges = 0;
-          rst_n <= 1'b0;
           s_axis_tvalid <= 1'b0;
           in_header = 1'b1;
           barrier = 1'b0;
-          phase = PHASE_RESET;
           in_index++;
-          $display("progress: cycle %0d, reset for %0d cycles after %0d beats sent", cycle, reset_length, beats_sent);
+          if (reset_mode == RESET_AT_EDGE) begin
+            rst_n <= 1'b0;
+            phase = PHASE_RESET;
+            $display("progress: cycle %0d, reset for %0d cycles after %0d beats sent", cycle, reset_length,
+                     beats_sent);
+          end else if (reset_mode == RESET_HALF || reset_mode == RESET_BEFORE) begin
+            if (in_words[in_index][131:128] != TAG_BEAT && in_words[in_index][131:128] != TAG_LAST)
+              finish_fail($sformatf("input line %0d: a port reset must be followed by a beat", in_index));
+            hold_ready = 1'b1;
+            port_wait = 0;
+            phase = PHASE_PORT_WAIT;
+            $display("progress: cycle %0d, m_axis_tready held low for a reset behind packet %0d", cycle,
+                     packets_seen);
+          end else begin
+            finish_fail($sformatf("input line %0d: unknown reset mode %0d", in_index, reset_mode));
+          end
           decided = 1'b1;
         end
         default: begin
@@ -558,11 +642,51 @@ module pdd_top_tb;
     end
   endtask
 
+  // drive the pin half a cycle after this edge, or just before the next one
+  task automatic set_reset_pin(input logic value);
+    realtime delay;
+    delay = reset_mode == RESET_HALF ? half_period : 2.0 * half_period - RESET_SKEW;
+    fork
+      begin
+        #(delay);
+        rst_n = value;
+      end
+    join_none
+  endtask
+
+  // Reset with the last beat of a packet held on the egress and a beat offered on the ingress
+  // throughout, which the logic must not take once the reset has reached it.
+  task automatic start_port_reset();
+    int last_word;
+    string fall;
+    last_word = section_end[section] - 1;
+    if (out_index != last_word || m_axis_tdata !== out_words[last_word][127:0]) begin
+      finish_fail($sformatf("port reset: egress holds %032h, expected %032h, the last beat of section %0d",
+                            m_axis_tdata, out_words[last_word][127:0], section));
+      return;
+    end
+    s_axis_tdata <= in_words[in_index][127:0];
+    s_axis_tlast <= in_words[in_index][128];
+    s_axis_tvalid <= 1'b1;
+    set_reset_pin(1'b0);
+    reset_edges = 0;
+    lost_beats = 0;
+    phase = PHASE_RESET;
+    if (reset_mode == RESET_HALF)
+      fall = "half a cycle after this edge";
+    else
+      fall = "just before the next edge";
+    $display("progress: cycle %0d, reset for %0d cycles from %s, last beat %032h held on the egress, ingress beat offered",
+             cycle, reset_length, fall, m_axis_tdata);
+  endtask
+
   // egress ready pattern
   task automatic drive_ready();
     logic [31:0] draw;
     draw = next_random();
-    case (ready_mode)
+    if (hold_ready)
+      m_axis_tready <= 1'b0;
+    else case (ready_mode)
       READY_ALWAYS:
         m_axis_tready <= 1'b1;
       READY_RANDOM:
@@ -597,12 +721,17 @@ module pdd_top_tb;
       // reset window checks
       if (!rst_n) begin
         reset_edges++;
+        if (reset_mode != RESET_AT_EDGE)
+          $display("progress: cycle %0d, reset cycle %0d: s_axis_tready %b, m_axis_tvalid %b, m_axis_tlast %b",
+                   cycle, reset_edges, s_axis_tready, m_axis_tvalid, m_axis_tlast);
         if (reset_edges > RESET_ACT_CYCLES) begin
           judging = 1'b1;
           if (s_axis_tready !== 1'b0)
             finish_fail($sformatf("s_axis_tready is %b in reset cycle %0d", s_axis_tready, reset_edges));
           if (m_axis_tvalid !== 1'b0)
             finish_fail($sformatf("m_axis_tvalid is %b in reset cycle %0d", m_axis_tvalid, reset_edges));
+          if (m_axis_tlast !== 1'b0)
+            finish_fail($sformatf("m_axis_tlast is %b in reset cycle %0d", m_axis_tlast, reset_edges));
         end
       end else if (since_rise < READY_LOW_CYCLES) begin
         since_rise++;
@@ -632,7 +761,15 @@ module pdd_top_tb;
           take_egress(m_axis_tdata, m_axis_tlast);
       end
 
-      if (in_fire) begin
+      // A beat taken in the reset window is lost with the reset, and the bench offers it again.
+      if (in_fire && phase == PHASE_RESET) begin
+        lost_beats++;
+        if (reset_edges > RESET_ACT_CYCLES)
+          finish_fail($sformatf("ingress beat taken in reset cycle %0d, after the reset reached the logic",
+                                reset_edges));
+        else
+          $display("progress: cycle %0d, ingress beat taken in reset cycle %0d and lost", cycle, reset_edges);
+      end else if (in_fire) begin
         take_ingress(s_axis_tdata, s_axis_tlast);
         in_index++;
         beats_sent++;
@@ -671,12 +808,26 @@ module pdd_top_tb;
 
       // next ingress action
       case (phase)
+        PHASE_PORT_WAIT: begin
+          port_wait++;
+          if (m_axis_tvalid === 1'b1 && m_axis_tlast === 1'b1 && s_axis_tready === 1'b1)
+            start_port_reset();
+          else if (port_wait > PORT_WAIT_LIMIT)
+            finish_fail($sformatf("port reset: no last beat held on the egress with s_axis_tready high in %0d cycles",
+                                  PORT_WAIT_LIMIT));
+        end
         PHASE_RESET: begin
           if (reset_edges >= reset_length) begin
-            rst_n <= 1'b1;
+            if (reset_mode == RESET_AT_EDGE)
+              rst_n <= 1'b1;
+            else
+              set_reset_pin(1'b1);
             reset_edges = 0;
             since_rise = 0;
             hold_pending = 1'b0;
+            hold_ready = 1'b0;
+            if (reset_mode != RESET_AT_EDGE)
+              $display("progress: cycle %0d, reset released, %0d ingress beats lost in it", cycle, lost_beats);
             if (reset_mapped) begin
               section++;
               out_index = section_start[section];
@@ -705,7 +856,7 @@ module pdd_top_tb;
             else if (test_name == "queue_full")
               $display("queue_full: longest stall %0d cycles with %0d envelopes unanswered",
                        full_streak_best, full_outstanding);
-            if (test_name == "workload")
+            if (mark_count > 0)
               report_workload();
             if (!failed) begin
               $display("%0d beats sent, %0d beats checked, %0d cycles", beats_sent, beats_checked, cycle);

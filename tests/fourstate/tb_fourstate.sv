@@ -19,9 +19,9 @@ module tb_fourstate;
   localparam int READY_LOW_CYCLES = 6;
   localparam int TAIL_CYCLES = 256;
 
-  // The pin reset passes two synchronizer flops and one register, so the top's
-  // registers are cleared by the fourth edge that sees rst_n low.
-  localparam int RESET_ACT_CYCLES = 4;
+  // The pin reset passes two synchronizer flops and the top's register, so the port
+  // controls are low from the third edge that sees rst_n low.
+  localparam int RESET_ACT_CYCLES = 3;
 
   // Leave every input undriven until the bench sets it, so it starts as X.
   logic         clk = 1'b0;
@@ -278,9 +278,10 @@ module tb_fourstate;
       fail_on("m_axis_tdata", $sformatf("m_axis_tdata is %h while m_axis_tvalid is 1", m_axis_tdata));
 
     // check that the ports stay closed in reset and for six cycles after it
-    if (resetting && reset_edges >= RESET_ACT_CYCLES && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0))
-      fail_on("port open in reset", $sformatf("port open in reset: s_axis_tready %b, m_axis_tvalid %b",
-                                              s_axis_tready, m_axis_tvalid));
+    if (resetting && reset_edges >= RESET_ACT_CYCLES
+        && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0 || m_axis_tlast !== 1'b0))
+      fail_on("port open in reset", $sformatf("port open in reset cycle %0d: s_axis_tready %b, m_axis_tvalid %b, m_axis_tlast %b",
+                                              reset_edges, s_axis_tready, m_axis_tvalid, m_axis_tlast));
     if (!resetting && since_rise >= 0 && since_rise < READY_LOW_CYCLES && s_axis_tready !== 1'b0)
       fail_on("s_axis_tready after reset", $sformatf("s_axis_tready is %b in cycle %0d after reset", s_axis_tready,
                                                      since_rise + 1));

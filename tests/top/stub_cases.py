@@ -9,7 +9,7 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 import pdd_model as model  # noqa: E402
 
-CFG_RESET = [0, 0, 0, 0, 0, 0, 0, 0, 0, 64, 64, 512, 512]
+CFG_RESET = [0, 0, 0, 0, 0, 0, 0, 0, 0, 8, 64, 512, 512]
 PES = 8
 
 
