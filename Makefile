@@ -6,17 +6,21 @@ THREADS ?= 4
 LANE_THREADS ?= $(shell expr 2 \* $(THREADS))
 PYTHON ?= python3
 
-.PHONY: check model cases bench mutants lane top fourstate floorplan-check early clean lane-global top-global \
+.PHONY: check model traceback cases bench mutants lane top fourstate floorplan-check early clean lane-global top-global lane-views \
         signoff layout layout-lane signoff-lane signoff-top scan scan-lane scan-top flat-timing \
         targets targets-lane targets-top
 
 # Everything that CI runs
-check: model bench mutants fourstate early floorplan-check
+check: model traceback bench mutants fourstate early floorplan-check
 	@echo "CHECK PASS"
 
 # Reference model self-checks
 model:
 	$(PYTHON) model/selftest.py
+
+# Traceback engine's own bench, with the walk held to the specification's cycle bound
+traceback:
+	$(PYTHON) tests/traceback/run.py
 
 # Regenerate the bench cases from the model
 cases:
@@ -25,17 +29,21 @@ cases:
 # CI's own build
 # CI places without timing: what its checks judge (constraints that match, legal macros, connected supplies, taps and
 # the die's outline) does not depend on it, and timing-driven placement of the lane took 18 of CI's 40 minutes.
+# The top's constraints are checked against lane views written from CI's own placed lane. They hold the lane's arcs
+# without measured margins, which is all that a constraint check reads.
 CHECK_BUILD ?= build/check
-CHECK_FLOW = $(MAKE) -C flow THREADS=$(THREADS) BUILD=$(abspath $(CHECK_BUILD)) PLACE_TIMING_DRIVEN=0
+CHECK_OUT ?= build/signoff
+CHECK_FLOW = $(MAKE) -C flow THREADS=$(THREADS) BUILD=$(abspath $(CHECK_BUILD)) PLACE_TIMING_DRIVEN=0 \
+  LANE_VIEW_STAGE=global LANE_VIEW_MARGINS=0
 CHECK_VARS = -D build=$(CHECK_BUILD) -D stage=global
 
 # Lock, design description, bench and the lane's outline goal
 bench: lane-global
-	signoff run signoff/pdd_lane.toml -j $(THREADS) $(CHECK_VARS) --only lock,design,bench,placement,goals --out build/signoff/pdd_lane.bench
+	signoff run signoff/pdd_lane.toml -j $(THREADS) $(CHECK_VARS) --only lock,design,bench,placement,goals --out $(CHECK_OUT)/pdd_lane.bench
 
 # Coverage, mutants and the goals at the top
 mutants: top-global
-	signoff run signoff/pdd_top.toml -j $(THREADS) -D lane=rtl $(CHECK_VARS) --only lock,design,bench,coverage,mutants,placement,goals --out build/signoff/pdd_top.function
+	signoff run signoff/pdd_top.toml -j $(THREADS) -D lane=rtl $(CHECK_VARS) --only lock,design,bench,coverage,mutants,placement,goals --out $(CHECK_OUT)/pdd_top.function
 
 # Four-state reset simulation
 fourstate:
@@ -47,9 +55,13 @@ lane-global:
 top-global: lane-global
 	$(CHECK_FLOW) top-global
 
-early: lane-global top-global
-	signoff run signoff/pdd_lane.toml -j $(THREADS) --early $(CHECK_BUILD)/pdd_lane/global.odb --out build/signoff/pdd_lane.early
-	signoff run signoff/pdd_top.toml -j $(THREADS) -D lane=rtl --early $(CHECK_BUILD)/pdd_top/synth.v --out build/signoff/pdd_top.early
+# Lane views of every corner for the top's early sign-off
+lane-views: lane-global
+	$(CHECK_FLOW) lane-abstract
+
+early: lane-global top-global lane-views
+	signoff run signoff/pdd_lane.toml -j $(THREADS) --early $(CHECK_BUILD)/pdd_lane/global.odb --out $(CHECK_OUT)/pdd_lane.early
+	signoff run signoff/pdd_top.toml -j $(THREADS) -D lane=check $(CHECK_VARS) --early $(CHECK_BUILD)/pdd_top/global.odb --out $(CHECK_OUT)/pdd_top.early
 
 # Floorplan and scan targets
 floorplan-check: lane-global top-global

@@ -19,8 +19,9 @@ COMMON := lib/setup.tcl lib/objects.tcl lib/checks.tcl
 
 CHECKS_STRICT ?= 1
 PLACE_TIMING_DRIVEN ?= 1
+LANE_VIEW_MARGINS ?= 1
 
-export FLOW_HOME THREADS CHECKS_STRICT PLACE_TIMING_DRIVEN BUILD
+export FLOW_HOME THREADS CHECKS_STRICT PLACE_TIMING_DRIVEN LANE_VIEW_MARGINS BUILD
 
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
@@ -181,10 +182,9 @@ $(BUILD)/pdd_lane/pdd_lane_%.lib: $(BUILD)/pdd_lane/$(LANE_VIEW_STAGE).odb lib/a
 	LEVEL=pdd_lane STAGE=$(LANE_VIEW_STAGE) CORNER=$* $(OPENROAD_RUN) -log $(@D)/abstract_$*.log lib/abstract.tcl > $@.out 2>&1 || { grep -E -A3 "^Error|ERROR" $@.out | tail -8; false; }
 
 $(BUILD)/pdd_top/floorplan.odb: $(BUILD)/pdd_lane/pdd_lane.lef
-# Placement without timing needs no lane views
-ifneq ($(PLACE_TIMING_DRIVEN),0)
+# The top's constraint check at global placement times the paths at the lane's pins by its view, so placement without
+# timing reads one too. CI writes it from its own untimed lane (LANE_VIEW_STAGE=global LANE_VIEW_MARGINS=0).
 $(BUILD)/pdd_top/global.odb: $(BUILD)/pdd_lane/pdd_lane_SS.lib
-endif
 $(BUILD)/pdd_top/cts.odb: $(foreach corner,SS FF,$(BUILD)/pdd_lane/pdd_lane_$(corner).lib)
 
 # Local clock skew of the routed levels, on their extracted wires

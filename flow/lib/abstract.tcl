@@ -60,6 +60,14 @@ if {$::env(STAGE) eq "final"} {
 set view $build_dir/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner $view
 
+# Stop at the timer's own view where only its arcs are judged
+# CI checks the top's constraints against views of its own untimed lane, whose delays mean nothing, and measuring the
+# margins would take over two minutes a corner.
+if {[info exists ::env(LANE_VIEW_MARGINS)] && !$::env(LANE_VIEW_MARGINS)} {
+  puts "Wrote $view without measured margins"
+  exit
+}
+
 # Measure each input's setup and hold margins with the lane's derates
 # write_timing_model sets the derates aside while it measures, and the top derates no check arc, so a view would leave
 # the lane's own variation out of every path into it. The margins count from the port, without the driver's delay.

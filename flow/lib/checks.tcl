@@ -27,31 +27,49 @@ proc read_checked_sdc {file} {
 # An endpoint that only a set_max_delay reaches counts as constrained, as sign-off counts it.
 # CHECKS_STRICT=0 reports the rest and goes on, for trial runs.
 proc check_constraints {} {
-  # Leave the check to the early sign-off while a block's view is missing
-  # Only untimed placement runs without the lane's views, and every path through the lane is then unconstrained here;
-  # the early sign-off judges the top's constraints with the lane's RTL ports instead.
-  if {[info exists ::missing_views] && [llength $::missing_views]} {
-    puts "Note: constraints are not checked here, since [join $::missing_views {, }] is not built"
-    return
-  }
   with_output_to_variable report {
     check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
   }
+  set missing [expr {[info exists ::missing_views] && [llength $::missing_views]}]
   set open {}
+  set skipped 0
   foreach line [split $report \n] {
     set name [string trim $line]
-    if {$name eq "" || [string match "Warning*" $name] || [llength [get_pins -quiet $name]] == 0} {
-      if {$name ne "" && ![string match "*endpoint*" $name]} {
-        lappend open $name
+    if {$name eq "" || [string match "*endpoint*" $name]} continue
+    set pins {}
+    if {![string match "Warning*" $name]} {
+      set pins [get_pins -quiet $name]
+    }
+    if {[llength $pins]} {
+      with_output_to_variable path {
+        report_checks -to $pins -format end
       }
-      continue
+      if {[regexp {MET|VIOLATED} $path]} continue
+    } elseif {![string match "Warning*" $name]} {
+      set pins [get_ports -quiet $name]
     }
-    with_output_to_variable path {
-      report_checks -to [get_pins $name] -format end
+
+    # Skip an endpoint whose every path starts at a block without a view
+    # Those paths have no arrival until the view is read. make builds the lane's view before the top's placement (CI
+    # from its own placed lane), so only a session started by hand without it skips any, and the early sign-off of
+    # the top judges them with the view.
+    if {$missing && [llength $pins]} {
+      set starts [get_fanin -to $pins -flat -startpoints_only -trace_arcs enabled]
+      set untimed 0
+      foreach start $starts {
+        if {![get_property $start is_port] && ![llength [get_lib_cells -quiet */[get_property [get_cells -of_objects $start] ref_name]]]} {
+          incr untimed
+        }
+      }
+      if {$untimed && $untimed == [llength $starts]} {
+        incr skipped
+        continue
+      }
     }
-    if {![regexp {MET|VIOLATED} $path]} {
-      lappend open $name
-    }
+    lappend open $name
+  }
+  if {$skipped} {
+    puts "Note: $skipped endpoints are not checked here, since every path to them starts at a block whose view is missing ([join $::missing_views {, }])"
   }
   if {[llength $open]} {
     puts "Unconstrained or unclocked: [join [lrange $open 0 19] {, }][expr {[llength $open] > 20 ? " and [expr {[llength $open] - 20}] more" : ""}]"
@@ -61,7 +79,7 @@ proc check_constraints {} {
     puts "Note: going on, since CHECKS_STRICT is 0"
     return
   }
-  puts "Constraints: every endpoint is constrained"
+  puts "Constraints: every [expr {$skipped ? "other " : ""}]endpoint is constrained"
 }
 
 # Stop on a macro that is unplaced, off the grid, rotated or overlapping

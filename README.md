@@ -70,8 +70,9 @@ The project needs these tools on the PATH: `signoff` (the sign-off command, whic
 
 ## Test
 
-`make check` runs what CI runs: the model's self-checks, `signoff` on the lock, design description, bench, placement and outline goal at the lane, on the bench, coverage, mutants, placement and goals at the top, the four-state reset simulation, both levels through global placement without timing (in `build/check`) with `signoff --early` on each, and the floorplan and scan check.
-It took 20.6 minutes with 6 threads, the syntheses reused (`runs/closure-ci-time.rst`); CI runs it with 12 threads, and `.ci/run` on a clean clone of `808653a` passed in about 30 minutes beside a sign-off run.
+`make check` runs what CI runs: the model's self-checks, the traceback engine's own bench (`tests/traceback`, which holds every walk to the specification's 6,000 cycles), `signoff` on the lock, design description, bench, placement and outline goal at the lane, on the bench, coverage, mutants, placement and goals at the top, the four-state reset simulation, both levels through global placement without timing (in `build/check`), each held to its constraints, with `signoff --early` on each placed level, and the floorplan and scan check.
+The flow's check and the early sign-off judge the top's constraints against timing views of the lane that CI writes from its own placed lane (`make lane-views`), which carry the lane's arcs without measured margins.
+It took 20.6 minutes with 6 threads, the syntheses reused (`runs/closure-ci-time.rst`), before the lane's views and the top's early run on its placement added a little over a minute at 4 threads (`runs/ci-top-constraints.rst`); CI runs it with 12 threads, and `.ci/run` on a clean clone of `808653a` passed in about 30 minutes beside a sign-off run.
 
 `make -k -j2 signoff THREADS=7` builds both levels from the checkout to GDS (`make layout`) and runs `signoff` at each level in both modes, the scan shift simulation through every chain (`tests/scan`), flat timing across the hierarchy (`scripts/flat_timing.py`), the targets that `signoff` does not measure (`scripts/check_targets.py`) and the four-state run.
 It also builds stepping B from stepping A's databases (`make layout-b`, after stepping A's checks) and runs the same checks on it with B's configurations and constraints (`make signoff-b`). The four-state run serves both steppings.
