@@ -23,3 +23,20 @@ The top's column as built is 48.06 um wide (48.3%), set by the memory block and 
 With the lanes' present 278.10 x 213.84 um footprint, a 45.8 um column gives a top of about 604 x 432 um (1.40:1).
 
 The post-route repair adds hold buffers and the scan_en tree (about 7,000 cells in the lane), so the lane's cell area at sign-off will be above the figure here; the outline is to be set from the last routed run.
+
+Changes after the freeze
+------------------------
+
+Each change below was made for a test that failed on the frozen RTL, and each needs a new synthesis and layout of the level that it touches.
+
+=============  =====  ==========================================================================  ==========================================
+Commit         Level  Change                                                                      Failing test and record
+=============  =====  ==========================================================================  ==========================================
+``b2db853``    lane   simulation-only assertion of the lane core                                  none (no netlist change)
+``6005802``    lane   traceback keeps its entries in edge words 208 to 223 and crosses a          workload's delete runs, 44,465 cycles
+                      pointer word a cycle in D, so the four walks run side by side               (``runs/traceback-walks.rst``)
+``1adb6e3``    top    port handshakes cleared from the reset synchronizer's output                ``dr3_reset`` and ``reset_mid``, four-state
+                                                                                                  (``runs/reset-port-entry.rst``)
+``b16c62b``    top    ``flag_margin`` resets to 8                                                 ``dr1_tandem``
+                                                                                                  (``runs/multihit-flag-margin.rst``)
+=============  =====  ==========================================================================  ==========================================
