@@ -21,8 +21,9 @@ proc cell_masters {} {
 
 # Take a repair step back: remove its new cells and give resized cells their old masters
 proc take_back_step {masters} {
+  set block [ord::get_db_block]
   set added {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name]} {
       lappend added $name
@@ -30,12 +31,48 @@ proc take_back_step {masters} {
       $inst swapMaster [[ord::get_db] findMaster [dict get $masters $name]]
     }
   }
-  if {[llength $added]} {
-    remove_buffers {*}$added
+  foreach name $added {
+    remove_added_buffer [$block findInst $name]
   }
-  if {[llength [[ord::get_db_block] getInsts]] != [dict size $masters]} {
-    error "taking back a repair step left [llength [[ord::get_db_block] getInsts]] cells against [dict size $masters]"
+  if {[llength [$block getInsts]] != [dict size $masters]} {
+    error "taking back a repair step left [llength [$block getInsts]] cells against [dict size $masters]"
   }
+}
+
+# Remove a buffer that a repair step added, putting its loads back on its input net
+# The resizer's remove_buffers asks the global router to merge the routes of the buffer's two nets, and a buffer added
+# since the last global route has none, so the touch-up stopped with GRT-0703 when it took back its hold step (lane,
+# clean build of 7f665a5). The database edit leaves the driver's net as it was before the step, and the incremental
+# route sees only a net whose pins changed. A buffer that drives a block pin is left to remove_buffers.
+proc remove_added_buffer {inst} {
+  set inputs {}
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      lappend outputs $iterm
+    }
+  }
+  if {[llength $inputs] != 1 || [llength $outputs] != 1} {
+    error "[$inst getName] ([[$inst getMaster] getName]) is not a buffer, so its repair step cannot be taken back"
+  }
+  set source_net [[lindex $inputs 0] getNet]
+  set load_net [[lindex $outputs 0] getNet]
+  if {$source_net eq "NULL" || $load_net eq "NULL" || [llength [$load_net getBTerms]]} {
+    remove_buffers [$inst getName]
+    return
+  }
+  foreach iterm [$load_net getITerms] {
+    if {[[$iterm getInst] getName] ne [$inst getName]} {
+      $iterm disconnect
+      $iterm connect $source_net
+    }
+  }
+  [lindex $inputs 0] disconnect
+  [lindex $outputs 0] disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $load_net
 }
 
 # Worst transition on a net (s)

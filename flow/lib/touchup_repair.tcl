@@ -97,6 +97,10 @@ proc costs_setup {wns_before tns_before wns tns guard_ps} {
 # cost 171 ps of setup, so the touch-up no longer runs the design repair.
 # A step whose changes were each gated already is held to the same rule as they were: with guard_ps given, the step is
 # kept unless it costs setup under that guard (costs_setup), and with guard_ps "each" it is kept as its changes were.
+# With guard_ps "worst" the step is held to WNS alone, which the hold steps use: a hold buffer at a memory's data pin
+# lies on the setup path of every source of that pin, so TNS rises while the worst path stays, and a hold miss left
+# in place fails sign-off (lane, clean build of 7f665a5: hold -5.1 ps at the edge memory's write data, where the hold
+# step took TNS from -1,497 to -1,616 ps at WNS -40.8 ps).
 # Held to the rule below, the B lane's transition step of ba8be2d, whose size-ups had each held setup at or above
 # 0 ps, was taken back whole at WNS +0.9 ps (from +3.3 ps), which left 147 data nets over 80 ps.
 proc gated_step {label command {guard_ps ""}} {
@@ -106,6 +110,8 @@ proc gated_step {label command {guard_ps ""}} {
   lassign [setup_figures] wns tns
   if {$guard_ps eq "each"} {
     set kept 1
+  } elseif {$guard_ps eq "worst"} {
+    set kept [expr {$wns >= $wns_before - 0.5}]
   } elseif {$guard_ps ne ""} {
     set kept [expr {![costs_setup $wns_before $tns_before $wns $tns $guard_ps]}]
   } else {
@@ -127,7 +133,7 @@ proc gated_step {label command {guard_ps ""}} {
 # The margins are in the libraries' time unit (ps). Setup is repaired by sizing and threshold swaps alone: moves that
 # add or remove buffers ask the router's routes of the nets that they change, which it has not made yet, and stop
 # (GRT-0703 in the lane), and pin swaps could not be taken back.
-gated_step hold {repair_timing -hold -hold_margin $touchup_hold_margin_ps -max_buffer_percent 2}
+gated_step hold {repair_timing -hold -hold_margin $touchup_hold_margin_ps -max_buffer_percent 2} worst
 gated_step setup {repair_timing -setup -setup_margin $touchup_setup_margin_ps -repair_tns 100 -skip_gate_cloning \
   -skip_buffering -skip_buffer_removal -skip_pin_swap}
 
@@ -441,7 +447,7 @@ if {[info exists touchup_slew_margin] || [info exists touchup_clock_slew_ps] || 
   set hold_ps [expr {[sta::worst_slack_cmd min] * 1e12}]
   puts [format "Touch-up: hold WNS %.1f ps after the transition and clock steps" $hold_ps]
   if {$hold_ps < $touchup_hold_margin_ps} {
-    gated_step hold_again {repair_timing -hold -hold_margin $touchup_hold_margin_ps -max_buffer_percent 2}
+    gated_step hold_again {repair_timing -hold -hold_margin $touchup_hold_margin_ps -max_buffer_percent 2} worst
   }
 }
 
