@@ -427,3 +427,13 @@ The table lists every run by stage reached.
      - 0
      - 0
      - 61,132
+   * - lane, clean build of the RTL after the freeze changes (``signoff-clean-build``)
+     - ``7f665a5`` (RTL and flow), touch-up from ``693246a``
+     - pdd_lane
+     - post-route repair; the first touch-up round stopped with GRT-0703 taking back its hold step, and ran again with ``693246a``
+     - -0.0399 (post-route repair)
+     - -1.50
+     - -0.0051 (post-route repair)
+     - 0
+     - 0 (route)
+     - not read

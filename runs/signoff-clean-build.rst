@@ -356,3 +356,49 @@ The lane's sign-off::
 and its scan shift (4 chains, lengths 2,581 to 2,582) and target check (``TARGETS PASS pdd_lane: 0 failed, 0 pending``) passed.
 The top started global placement at 15:06 and its post-route repair at about 17:00, beside the lane's checks and scratch runs of stepping B at low priority.
 This session's end stops it; the next session resumes the same command in the same clone, as before.
+
+The machine was replaced before that build went on, so its top never finished.
+
+Clean build of the RTL after the freeze changes
+-----------------------------------------------
+
+``make -k -j2 signoff THREADS=4 LANE_THREADS=8`` started at 00:34 in a fresh clone of the traceback change's branch, whose RTL and flow are those of ``7f665a5`` (the clone was moved to ``7f665a5`` at 01:15, before the top's synthesis, and only the top's ``pdd_ingress.sv``, the tests and the documents changed with it).
+It is the first layout of the new traceback (``6005802``); the lane's ports are unchanged, and its synthesis gives 82,378 cells.
+
+=================================  =======================  ====================  ==================================
+Lane stage                         setup WNS (TNS) at SS    hold WNS              clean build of ``c672eb1``
+=================================  =======================  ====================  ==================================
+placement                          -7.0 ps (-0.19 ns)       not timed             -5.9 ps (build of ``df1ec4f``)
+clock tree (estimates)             -70.4 ps (-24.4 ns)      +13.9 ps              not kept
+global route                       -94.2 ps (-61.8 ns)      -8.6 ps               -47.8 ps (-36.7 ns), hold -13.0 ps
+detailed route                     0 violations, 27.5 min   not timed
+post-route repair (``eco.json``)   -39.9 ps (-1.50 ns)      -5.1 ps               -25.1 ps, hold -2.3 ps
+=================================  =======================  ====================  ==================================
+
+The worst path after the post-route repair, on its own extraction, runs from the lane's input ``prof_valid`` into the enable of the clock gate of the step registers (``_150796_``, an ICGx5 that gates 458 registers)::
+
+   640.0 1201.1 ^ input external delay
+   16.3  1220.6 ^ input44752/Y (BUFx3_ASAP7_75t_SL)
+   208.8 1275.4   clock network delay (propagated)   (gate's clock pin)
+   -62.4 1180.9   library setup time
+                 -39.9   slack (VIOLATED)
+
+The port's budget counts from the mean register clock arrival (561.1 ps), while the gate's clock pin sits 352 ps earlier, at the root of its 458 registers' subtree.
+The other failing endpoints are PE registers (``post_q`` of PEs 6 and 7 at -28 to -15 ps, ``add_ij_q`` of PE 4 at -21 ps), led by clock skew against them: in PE 5's worst path at global route the launch clock is 583 ps and the capture clock 513 ps.
+The tree stage reported a setup skew of 358 ps across the lane (``report_clock_skew``), not read further.
+
+The post-route repair left 17 hold misses at the edge memory's write-data pins (``wd_in[111]`` at -5.1 ps).
+The traceback now writes entries through side port 1, so the collect registers feed the memory's data mux with no logic between, where the port's data was tied before.
+The first touch-up round's hold step buffered those pins, which lie on the setup paths of every source of the mux, so TNS went from -1,497 to -1,616 ps at an unchanged WNS of -40.8 ps, and the step was taken back.
+The take-back stopped the touch-up::
+
+   Touch-up step hold: WNS -40.8 to -40.8 ps, TNS -1496.8 to -1616.0 ps, taken back
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+``remove_buffers`` asks the global router to merge the routes of each buffer's two nets, and a buffer added since the last global route has none.
+``693246a`` removes a taken-back step's buffers in the database instead and keeps a hold step unless it lowers WNS; both files were copied into the clone, and the same command was started again at 04:09, from the touch-up.
+In that round the hold step was kept, the setup step (WNS -40.8 to -42.7 ps, TNS -1,616 to -42.7 ps) was taken back, and the split step's take-back left WNS at -71.8 ps and TNS at -8.36 ns on estimates against -42.7 ps before it, since the split had moved two pins of a clock net whose extracted parasitics are lost once its pins change.
+After its route (0 violations) and extraction the round read WNS -49.0 ps (TNS -3.30 ns) and hold +8.3 ps, with 1,200 cells changed and 2,387 nets routed again: hold is mended, and setup is 8 ps worse than after the post-route repair.
+The second round was running when this was written, and the top had been synthesized and floorplanned only.
+
+Open for the next build: the clock gate of the step registers, whose clock pin sits at the root of its subtree while the port budget counts from the mean register arrival; the clock skew in PEs 4 to 7; a touch-up setup step that the gate takes back for 1.9 ps of WNS after it took TNS from -1,616 to -42.7 ps, and a take-back that does not restore the figures before the step when it undoes pin moves on a clock net.
