@@ -430,10 +430,10 @@ The table lists every run by stage reached.
    * - lane, clean build of the RTL after the freeze changes (``signoff-clean-build``)
      - ``7f665a5`` (RTL and flow), touch-up from ``693246a``
      - pdd_lane
-     - post-route repair; the first touch-up round stopped with GRT-0703 taking back its hold step, and ran again with ``693246a``
-     - -0.0399 (post-route repair)
-     - -1.50
-     - -0.0051 (post-route repair)
+     - post-route repair -39.9 ps, hold -5.1 ps; the first touch-up round stopped with GRT-0703 taking back its hold step and ran again with ``693246a`` (-49.0 ps, hold +8.3 ps); second round: one endpoint fails, the step registers' clock gate enable
+     - -0.0373 (touch-up 2)
+     - -0.037
+     - +0.0082 (touch-up 2)
      - 0
      - 0 (route)
      - not read

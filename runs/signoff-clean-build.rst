@@ -399,6 +399,13 @@ The take-back stopped the touch-up::
 ``693246a`` removes a taken-back step's buffers in the database instead and keeps a hold step unless it lowers WNS; both files were copied into the clone, and the same command was started again at 04:09, from the touch-up.
 In that round the hold step was kept, the setup step (WNS -40.8 to -42.7 ps, TNS -1,616 to -42.7 ps) was taken back, and the split step's take-back left WNS at -71.8 ps and TNS at -8.36 ns on estimates against -42.7 ps before it, since the split had moved two pins of a clock net whose extracted parasitics are lost once its pins change.
 After its route (0 violations) and extraction the round read WNS -49.0 ps (TNS -3.30 ns) and hold +8.3 ps, with 1,200 cells changed and 2,387 nets routed again: hold is mended, and setup is 8 ps worse than after the post-route repair.
-The second round was running when this was written, and the top had been synthesized and floorplanned only.
+The second round's setup step took WNS from -49.0 to -39.2 ps and TNS from -3,296 to -86.7 ps on estimates, and after its route (255 cells changed, 767 nets, 0 violations) it read::
 
-Open for the next build: the clock gate of the step registers, whose clock pin sits at the root of its subtree while the port budget counts from the mean register arrival; the clock skew in PEs 4 to 7; a touch-up setup step that the gate takes back for 1.9 ps of WNS after it took TNS from -1,616 to -42.7 ps, and a take-back that does not restore the figures before the step when it undoes pin moves on a clock net.
+   "wns_ns": -0.03725175723445773,
+   "tns_ns": -0.03725175723445773,
+   "hold_wns_ns": 0.008171213705665537,
+
+so a single endpoint fails setup, the clock gate's enable from ``prof_valid``, and hold is +8.2 ps.
+The closing round was running when this was written, and the top had been synthesized and floorplanned only.
+
+Open for the next build: the clock gate of the step registers, whose clock pin sits at the root of its subtree while the port budget counts from the mean register arrival, and which no sizing reaches, since its path is the port's input buffer alone; the clock skew in PEs 4 to 7, which the second round repaired; a touch-up setup step that the gate takes back for 1.9 ps of WNS after it took TNS from -1,616 to -42.7 ps, and a take-back that does not restore the figures before the step when it undoes pin moves on a clock net.

@@ -15,7 +15,7 @@ Run records are in `runs/`.
 
 Stage: the RTL changed after the last layouts (`runs/rtl-freeze.rst`, changes after the freeze). The lane's traceback now keeps its alignment entries in the edge memory, so the four lanes' walks run side by side, and it crosses a pointer word a cycle along a D run (`6005802`, `runs/traceback-walks.rst`); the port handshakes are cleared from the reset synchronizer's output, so no port takes a beat once the reset has reached the logic (`1adb6e3`, `runs/reset-port-entry.rst`); `flag_margin` resets to 8 (`b16c62b`, `runs/multihit-flag-margin.rst`). CI now judges the top's constraints against lane views from its own placed lane (`1fde659`, `runs/ci-top-constraints.rst`). On the present RTL the bench, coverage, mutants and goals pass at both levels and the four-state run passes, and the bench's throughput figure, now the worst batch period over workloads with long walks, is 25,763 cycles. No layout of the present RTL has been signed off, so the design is not signed off: every layout figure in the table below that names an earlier commit is of the RTL before these changes, and is kept as the record of what the flow reached there.
 
-- Clean build of the present RTL (`runs/signoff-clean-build.rst`, last section; `make -k -j2 signoff THREADS=4 LANE_THREADS=8` in a fresh clone whose RTL and flow are those of `7f665a5`): the lane routed with 0 violations, and its post-route repair ended at WNS -39.9 ps (TNS -1.50 ns) and hold -5.1 ps at SS, against -25.1 ps and -2.3 ps in the clean build of `c672eb1`. The worst path runs from the lane's input `prof_valid` into the enable of the clock gate of the 458 step registers, whose clock pin sits 352 ps before the mean register arrival from which the port's budget counts; PE registers follow at -28 ps. The first touch-up round stopped with GRT-0703 when it took back its hold step (the edge memory's write-data pins, which the traceback now drives from registers through the side port); `693246a` removes a taken-back step's buffers in the database and keeps a hold step unless it lowers WNS, and the round ran again from there. The round mended hold (+8.3 ps) and read WNS -49.0 ps (TNS -3.30 ns) after its route; the second round was running when this was written. The top had been synthesized and floorplanned, and nothing later of it ran.
+- Clean build of the present RTL (`runs/signoff-clean-build.rst`, last section; `make -k -j2 signoff THREADS=4 LANE_THREADS=8` in a fresh clone whose RTL and flow are those of `7f665a5`): the lane routed with 0 violations, and its post-route repair ended at WNS -39.9 ps (TNS -1.50 ns) and hold -5.1 ps at SS, against -25.1 ps and -2.3 ps in the clean build of `c672eb1`. The worst path runs from the lane's input `prof_valid` into the enable of the clock gate of the 458 step registers, whose clock pin sits 352 ps before the mean register arrival from which the port's budget counts; PE registers follow at -28 ps. The first touch-up round stopped with GRT-0703 when it took back its hold step (the edge memory's write-data pins, which the traceback now drives from registers through the side port); `693246a` removes a taken-back step's buffers in the database and keeps a hold step unless it lowers WNS, and the round ran again from there. The round mended hold (+8.3 ps) and read WNS -49.0 ps (TNS -3.30 ns) after its route; the second round took setup to -37.3 ps with TNS also -37.3 ps, so one endpoint fails, the clock gate's enable from `prof_valid`, and hold to +8.2 ps. The closing round was running when this was written. The top had been synthesized and floorplanned, and nothing later of it ran.
 
 The planned size is 76,000 cells a lane at P = 8, three times the specification's estimate of 25,000 a lane (114,000 in all), since a PE synthesizes to about 4,500 cells; the size check allows 152,000.
 The lane's core is sized from 52% of its final cell and memory areas, and the top's column from 54% of its own.
