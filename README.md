@@ -53,7 +53,7 @@ The timing views are written without a driver on any input; the lane's views of 
 | timing views against flat timing | stated | earlier RTL: lane of `8fa718b` within 7.7 ps at every port and corner; into lane 1's scan inputs from the top, the views read 11.4 ps (`ba8be2d`) and 13.0 ps (`959e43f`) more slack than flat timing | `make abstract-accuracy`; flat and sign-off reports | stated there; open for the present RTL |
 | stepping B at both levels | SIGNOFF PASS | earlier RTL: lane (scratch, B ECO of `ba8be2d` with the swap stages of `7eb1c7d` and `acae257`): WNS +3.2 ps, hold +8.3 ps, 0 data pins over 80 ps in the flow's timing; sign-off on that layout 28 passed, failed `record` only (no row for `pdd_lane_b` in `runs/signoff.csv`), moved 0.42%; top: ECO moved 0.92% of the cells (`e46f2e2`), not routed | `runs/stepping-b-eco.rst` (scratch) | open |
 
-Open items: a clean `make signoff` of the present RTL at both levels and both steppings (layout, sign-off, scan, flat timing, targets, stepping B's ECO and its sign-off), and `runs/signoff.csv` renewed with `--record` on the adopted layouts; then `make handoff` and the views' accuracy again. Carried over from the earlier RTL, where they were open: the views' scalar check arcs, the cause of their 11 to 13 ps error on lane 1's scan inputs; the session-estimate artefact of -1,154 ps that every top touch-up round reads (endpoint not read); DRT-1231 (the cause in the router is not traced); the top's B ECO (hold after its repair read -32.8 ps on estimates, not traced); the two fixes that the lane's hold record proposes (`runs/closure-lane-hold-corners.rst`); planned repeaters for the profile nets at stepping B's 80 ps (DR15). The traceback's D run that reaches the last node and its D run that ends at a strip's last row are reached only by the traceback's own bench, not by the block's bench (coverage lists them).
+Open items: the lane's one failing endpoint in the clean build of the present RTL (the clock gate of the step registers, enabled straight from `prof_valid`, with its clock pin at the root of its subtree); a clean `make signoff` of the present RTL at both levels and both steppings (layout, sign-off, scan, flat timing, targets, stepping B's ECO and its sign-off), and `runs/signoff.csv` renewed with `--record` on the adopted layouts; then `make handoff` and the views' accuracy again. Carried over from the earlier RTL, where they were open: the views' scalar check arcs, the cause of their 11 to 13 ps error on lane 1's scan inputs; the session-estimate artefact of -1,154 ps that every top touch-up round reads (endpoint not read); DRT-1231 (the cause in the router is not traced); the top's B ECO (hold after its repair read -32.8 ps on estimates, not traced); the two fixes that the lane's hold record proposes (`runs/closure-lane-hold-corners.rst`); planned repeaters for the profile nets at stepping B's 80 ps (DR15). The traceback's D run that reaches the last node and its D run that ends at a strip's last row are reached only by the traceback's own bench, not by the block's bench (coverage lists them).
 The deviation of the strip-synchronous multihit rule from exact multihit stays open (`runs/dr1-multihit.rst`).
 
 ![Top congestion](runs/pdd_top_congestion.png)
