@@ -68,6 +68,13 @@ synth -top $design -flatten -run :fine
 synth -top $design -run fine:check -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 
+# Leave ungated the registers whose enable is an input port
+# A gate's clock pin is the root of its branch of the tree, some 350 ps before the registers' mean arrival from which
+# the port budgets count, so an enable straight from a port misses the gate's setup however the port is buffered.
+# Those registers keep their enable as a select on D, which the budget's mean arrival does cover.
+tee -o $build_dir/synth_port_enables.txt select -list {i:*} {%co1:+[E]} {t:*} {%i}
+dffunmap -ce-only {i:*} {%co1:+[E]} {t:*} {%i}
+
 # Gate clocks of register banks with an enable
 # The gate's test enable is tied here and moved to scan_en below, since clockgate can only tie it.
 clockgate -pos ICGx1_ASAP7_75t_$primary ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_bank
