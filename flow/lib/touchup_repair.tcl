@@ -161,6 +161,25 @@ proc stronger_master {master} {
   }
   return $best
 }
+# A driver already at its family's largest drive takes the next faster threshold flavor of the same cell. The lane of
+# f2b30de kept OA21x2_ASAP7_75t_R (the largest OA21) at 121.1 ps on its own output pin, into the edge memory's 49 um
+# write-data wire, while its load pin read 92.4 ps, so neither this step nor the split step, which reads load pins,
+# changed it, and sign-off failed the pin.
+proc faster_master {master} {
+  set pattern {^(.+)_ASAP7_75t_([A-Z]+)$}
+  if {![regexp $pattern [$master getName] -> cell flavor]} {
+    return ""
+  }
+  set next [dict create R L L SL]
+  if {![dict exists $next $flavor]} {
+    return ""
+  }
+  set name ${cell}_ASAP7_75t_[dict get $next $flavor]
+  if {[[ord::get_db] findMaster $name] eq "NULL"} {
+    return ""
+  }
+  return $name
+}
 proc size_up_slow_drivers {margin_percent} {
   with_output_to_variable report {
     report_check_types -max_slew -violators
@@ -211,6 +230,9 @@ proc size_up_slow_drivers {margin_percent} {
     }
     while {[net_slew $net] > $aim} {
       set master [stronger_master [$inst getMaster]]
+      if {$master eq ""} {
+        set master [faster_master [$inst getMaster]]
+      }
       if {$master eq ""} break
       set previous [[$inst getMaster] getName]
       replace_cell $cell $master
