@@ -409,3 +409,53 @@ so a single endpoint fails setup, the clock gate's enable from ``prof_valid``, a
 The closing round was running when this was written, and the top had been synthesized and floorplanned only.
 
 Open for the next build: the clock gate of the step registers, whose clock pin sits at the root of its subtree while the port budget counts from the mean register arrival, and which no sizing reaches, since its path is the port's input buffer alone; the clock skew in PEs 4 to 7, which the second round repaired; a touch-up setup step that the gate takes back for 1.9 ps of WNS after it took TNS from -1,616 to -42.7 ps, and a take-back that does not restore the figures before the step when it undoes pin moves on a clock net.
+
+Clean build of ``f2b30de``: port-enabled registers left ungated
+---------------------------------------------------------------
+
+``make -k -j2 signoff THREADS=7 LANE_THREADS=14`` started at 06:00 in a fresh clone of ``f2b30de`` (scratch folder, ``build/`` on a new folder; the machine was new, so nothing came from earlier builds).
+The top's synthesis and floorplan were started by hand beside the lane (``make -C flow top-synth``, then ``top-floorplan`` once the lane's abstract existed), in the same clone and build folder, so that the top's placement could start as soon as the lane's views were written; the four-state run passed again (``FOURSTATE PASS``).
+
+``f2b30de`` leaves ungated the registers whose enable is an input port: in the lane these are the 518 step registers enabled by ``prof_valid`` (``p_node``, ``p_step``, ``p_index``, ``p_strip``, ``p_pass``), which keep their enable as a select on D.
+Their clock gate had failed setup at its enable by 37 to 40 ps after routing in the build above, since a gate's clock pin is the root of its branch, some 350 ps before the mean register arrival from which the port's budget counts.
+The lane synthesizes to 85,077 cells (82,378 with the gate).
+
+=================================  =======================  ====================  ==================================
+Lane stage                         setup WNS (TNS) at SS    hold WNS              build of ``7f665a5`` above
+=================================  =======================  ====================  ==================================
+placement                          -7.0 ps (-0.07 ns)       not timed             -7.0 ps (-0.19 ns)
+clock tree (estimates)             -1.8 ps (-0.02 ns)       +15.0 ps              -70.4 ps (-24.4 ns)
+global route                       -68.6 ps (-36.2 ns)      -3.2 ps               -94.2 ps (-61.8 ns)
+detailed route                     0 violations, 19.4 min   not timed             0 violations, 27.5 min
+post-route repair (``eco.json``)   -25.9 ps (-1.06 ns)      -2.0 ps               -39.9 ps (-1.50 ns), hold -5.1 ps
+touch-up, round 1                  -8.7 ps (-0.08 ns)       +5.5 ps               -49.0 ps (-3.30 ns), hold +8.3 ps
+touch-up, round 2                  +3.1 ps (0)              +6.3 ps               -37.3 ps (one endpoint)
+closing round                      no cell changed          +6.6 ps               no cell changed
+final stage (``final.json``)       +3.1 ps (0)              +12.8 ps
+=================================  =======================  ====================  ==================================
+
+The first round's setup step took WNS from -25.9 to +3.0 ps on its session's figures (251 cells changed, 815 nets routed again), and the second from -8.7 to +3.1 ps (49 cells, 143 nets).
+The lane took 3 hours 14 minutes from synthesis to GDS at 14 threads (global placement 34 minutes, tree 25, detailed route 23, post-route repair 38, the three touch-up rounds 51).
+
+The lane's sign-off (``build/signoff/pdd_lane``) ended::
+
+   SIGNOFF FAIL pdd_lane (not signed off): 25 passed; failed: rtl, electrical, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with setup +3.1 ps at SS and hold +6.6 ps at FF (mode func), 89.7 mW on the workload, IR drop 0.22%, 0 DRC markers outside the stock rules on 128 of the die's 638 windows, 0 router violations, gatesim 24 of 24, bench 15 of 15, mutants 96.7% and 90%, line and branch coverage 99.3% and 99.0%, and 106,995 placed cells at 52.4% of the core.
+``lock`` is not applicable in a clone outside the project's folder; ``signoff lock`` in the project's checkout gave ``LOCK PASS``.
+The lane's scan run passed (``SCAN PASS pdd_lane``: 4 chains of 2,638 to 2,639 flops).
+
+The three failures:
+
+- ``electrical``: one pin over the transition limit at SS in both modes, ``_091428_/Y`` at 121.1 ps (limit 120 ps).
+  It is an ``OA21x2_ASAP7_75t_R``, the largest OA21, driving the edge memory's ``wd_in[47]`` over 49 um; its load pin read 92.4 ps.
+  The closing round saw the miss and sized nothing, since its family has no larger drive, and the split step reads load pins only.
+  ``f3cbe00`` gives such a driver the next faster threshold flavor; on a copy of this lane's second-round database the closing round swapped it to ``OA21x2_ASAP7_75t_L`` (121.1 to 99.0 ps, setup unchanged at +3.1 ps on the session's figures).
+- ``record``: cell area, synthesized cells and timed endpoints differ from ``runs/signoff.csv`` by more than 2%, since the recorded row is of the RTL before the traceback change; it is recorded again with the first passing run of the present RTL.
+- ``rtl``: 10 of 33,611 compare points were left undecided by the proof (``row_oeu[15]``, ``best_de[15]`` of the eight PEs, ``u_special.oj_chain[15]``), and the random runs on which they then rest read::
+
+     16 differences from the RTL in 64 random runs of 20000 cycles: u_core.u_array.emission[113] in cycle 1, u_core.u_array.emission[115] in cycle 1, u_core.u_array.emission[118] in cycle 1, u_core.u_array.emission[119] in cycle 1, u_core.u_array.emission[120] in cycle 1 and 11 more
+
+  ``equiv`` proved the final netlist equal to the synthesized one, and ``gatesim`` passed on both netlists from every start, so the difference lies between the RTL and the synthesized netlist as this check reads them.
+  The ``emission`` bits are the last stage of each PE's emission shift register, which the netlist names after the array's output wire, and whose next state comes from the stage before it, not from the ungated step registers.
+  The cause is not known; whether the check fails on ``7f139df``'s synthesis (with the gate) as well was being run on a placed lane of each commit when this was written.

@@ -15,7 +15,7 @@ Run records are in `runs/`.
 
 Stage: the RTL changed after the last layouts (`runs/rtl-freeze.rst`, changes after the freeze). The lane's traceback now keeps its alignment entries in the edge memory, so the four lanes' walks run side by side, and it crosses a pointer word a cycle along a D run (`6005802`, `runs/traceback-walks.rst`); the port handshakes are cleared from the reset synchronizer's output, so no port takes a beat once the reset has reached the logic (`1adb6e3`, `runs/reset-port-entry.rst`); `flag_margin` resets to 8 (`b16c62b`, `runs/multihit-flag-margin.rst`). CI now judges the top's constraints against lane views from its own placed lane (`1fde659`, `runs/ci-top-constraints.rst`). On the present RTL the bench, coverage, mutants and goals pass at both levels and the four-state run passes, and the bench's throughput figure, now the worst batch period over workloads with long walks, is 25,763 cycles. No layout of the present RTL has been signed off, so the design is not signed off: every layout figure in the table below that names an earlier commit is of the RTL before these changes, and is kept as the record of what the flow reached there.
 
-- Clean build of the present RTL (`runs/signoff-clean-build.rst`, last section; `make -k -j2 signoff THREADS=4 LANE_THREADS=8` in a fresh clone whose RTL and flow are those of `7f665a5`): the lane routed with 0 violations, and its post-route repair ended at WNS -39.9 ps (TNS -1.50 ns) and hold -5.1 ps at SS, against -25.1 ps and -2.3 ps in the clean build of `c672eb1`. The worst path runs from the lane's input `prof_valid` into the enable of the clock gate of the 458 step registers, whose clock pin sits 352 ps before the mean register arrival from which the port's budget counts; PE registers follow at -28 ps. The first touch-up round stopped with GRT-0703 when it took back its hold step (the edge memory's write-data pins, which the traceback now drives from registers through the side port); `693246a` removes a taken-back step's buffers in the database and keeps a hold step unless it lowers WNS, and the round ran again from there. The round mended hold (+8.3 ps) and read WNS -49.0 ps (TNS -3.30 ns) after its route; the second round took setup to -37.3 ps with TNS also -37.3 ps, so one endpoint fails, the clock gate's enable from `prof_valid`, and hold to +8.2 ps. The closing round was running when this was written. The top had been synthesized and floorplanned, and nothing later of it ran.
+- Clean build of the present RTL (`runs/signoff-clean-build.rst`, last two sections): the build of `7f665a5` left one lane endpoint failing, the clock gate of the step registers enabled straight from `prof_valid`, whose clock pin is the root of its branch, about 350 ps before the mean register arrival from which the port budget counts. `f2b30de` leaves ungated every register whose enable is an input port (518 in the lane), and its clean build (`make -k -j2 signoff THREADS=7 LANE_THREADS=14` in a fresh clone) took the lane from -70.4 to -1.8 ps at the tree and to +3.1 ps after its second touch-up round, with hold +6.6 ps at FF in sign-off. The lane's sign-off then failed three checks: `electrical` on one pin (121.1 ps against 120 ps, a driver at its family's largest drive, which `f3cbe00` now swaps to a faster threshold flavor; tried on a copy of the lane's database only), `record` (the recorded row is of the earlier RTL), and `rtl`, whose random runs found 16 differences from the RTL in the last stages of the PEs' emission shift registers, in cycle 1, while `equiv` and `gatesim` passed; that cause is not known. The top of that build was in its detailed route when this was written; stepping B was not built.
 
 The planned size is 76,000 cells a lane at P = 8, three times the specification's estimate of 25,000 a lane (114,000 in all), since a PE synthesizes to about 4,500 cells; the size check allows 152,000.
 The lane's core is sized from 52% of its final cell and memory areas, and the top's column from 54% of its own.
@@ -23,37 +23,37 @@ The timing views are written without a driver on any input; the lane's views of 
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| sign-off, lane | SIGNOFF PASS | earlier RTL: SIGNOFF PASS (28 checks) | clean build of `4eb2bd0`; again at `ba8be2d` on its databases; clean build of `c672eb1` | met there; open for the present RTL |
+| sign-off, lane | SIGNOFF PASS | present RTL: SIGNOFF FAIL, 25 passed, failed `rtl` (16 differences from the RTL in its random runs, in the last stages of the PEs' emission shift registers; cause not known), `electrical` (one pin at 121.1 ps; mended by `f3cbe00` on a copy, not yet in a build) and `record` (row of the earlier RTL); earlier RTL: SIGNOFF PASS (28 checks) | clean build of `f2b30de`; earlier: clean builds of `4eb2bd0` and `c672eb1` | open |
 | sign-off, top | SIGNOFF PASS | earlier RTL: `ba8be2d`: SIGNOFF FAIL, 28 passed, failed `electrical` (20 pins up to 157.5 ps); on the same routed top with the touch-up of `959e43f` (scratch): every check through `lvs` passed, `electrical` and `slack` among them, `drc` still running when this was written | build of `ba8be2d` (lane from the clean build of `4eb2bd0`); `959e43f` on its post-route database | open |
-| clock transition, every clock-net pin (own check at SS) | at most 60 ps | earlier RTL: lane 0 of 14,717 over (worst 55.8 ps); top 0 of 7,603 over (worst 59.1 ps at `ba8be2d`, 59.4 ps with the touch-up of `959e43f`); before: lane 167, top 138 (`df1ec4f`) | clean build of `4eb2bd0` and build of `ba8be2d`, `check_targets.py` | met there; open for the present RTL |
+| clock transition, every clock-net pin (own check at SS) | at most 60 ps | present RTL: lane 0 of 15,171 over (worst 55.5 ps, clean build of `f2b30de`); earlier RTL: top 0 of 7,603 over (worst 59.1 ps at `ba8be2d`, 59.4 ps with the touch-up of `959e43f`); before: lane 167, top 138 (`df1ec4f`) | clean build of `4eb2bd0` and build of `ba8be2d`, `check_targets.py` | met at the lane; top open for the present RTL |
 | clock transition at the sinks (sign-off, TT) | at most 60 ps | earlier RTL: lane 32.1 ps | clean build of `4eb2bd0` | met at the lane there; open for the present RTL |
 | four-state reset simulation | no unknown control output; port controls low from the reset's third edge | pass | `tests/fourstate` at `3d31973` (present RTL) and in the CI run of `1fde659` | met |
 | bench, bit-exact against the model | 12 runs pass | 12 of 12 pass (15 items) at the lane and at the top, RTL | CI run of `1fde659` (`make check`, 6 threads) | met on RTL; netlists open |
-| gate-level simulation of the final netlists | pass from every start | earlier RTL: lane 24 of 24; top 24 of 24 | clean build of `4eb2bd0`; top sign-off of `ba8be2d` and of `959e43f` (scratch) | open for the present RTL |
+| gate-level simulation of the final netlists | pass from every start | present RTL: lane 24 of 24 (the check ended 39 minutes into a sign-off run of 7 threads; the whole run took 59 minutes); earlier RTL: top 24 of 24 | clean build of `f2b30de` (lane sign-off); top sign-off of `ba8be2d` and of `959e43f` (scratch) | met at the lane; open at the top |
 | cycles a full-size envelope a lane, scaled to P = 8 | at most 27,000 | 25,763, the worst batch period over three workloads (short walks; cheap deletions against random residues; delete runs of 4,064 D steps a walk); 44,465 on the RTL of `640f09a` | bench `workload` at `3d31973`, CI run of `1fde659` (`goals`) | met |
 | coverage, lines / branches | 90% | lane 99.3% / 99.0%; top 98.6% / 98.0% | `signoff --only coverage` at `7f665a5` (lane) and in the CI run of `1fde659` (top) | met |
 | mutants caught | 85% all, 70% control | lane 96.7% / 90.0%; top 90.0% / 90.0% | the same runs | met |
-| lane cells | planned 76,000, at most 152,000 | earlier RTL: 75,324 (buffers and ties aside) | clean build of `4eb2bd0` | met there; open for the present RTL |
-| lane die area (goal `lane_outline`) | at most 62,900 um2 | earlier RTL: 61,132 um2 | clean build of `4eb2bd0` | met there; open for the present RTL |
+| lane cells | planned 76,000, at most 152,000 | present RTL: 85,064 synthesized, 78,211 of them logic (sign-off `size`); earlier RTL: 75,324 (buffers and ties aside) | clean build of `f2b30de`; clean build of `4eb2bd0` | met |
+| lane die area (goal `lane_outline`) | at most 62,900 um2 | present RTL: 62,107.5 um2 (284.688 x 218.160 um; `goals` passed); earlier RTL: 61,132 um2 | clean build of `f2b30de`; clean build of `4eb2bd0` | met |
 | block die area (goal `block_outline`) | at most 274,700 um2 | earlier RTL: 267,160 um2 (610.416 x 437.670 um) | top sign-off of `ba8be2d` (`goals`) | met there; open for the present RTL |
-| setup at SS, lane / top | WNS at least 0 | earlier RTL: lane +3.1 ps; top +3.7 ps at `ba8be2d` (sign-off, lane views), +12.6 ps with the touch-up of `959e43f` | clean build of `4eb2bd0`; top sign-off runs | met there (views); open for the present RTL |
-| hold at every corner, lane / top | at least 0 | earlier RTL: lane +8.3 ps at FF; top +7.9 ps at FF (sign-off `record`, `ba8be2d`), +8.3 ps flat with the touch-up of `959e43f` | clean build of `4eb2bd0`; top sign-off and flat runs | met there; open for the present RTL |
+| setup at SS, lane / top | WNS at least 0 | present RTL: lane +3.1 ps (clean build of `f2b30de`, sign-off); earlier RTL: lane +3.1 ps; top +3.7 ps at `ba8be2d` (sign-off, lane views), +12.6 ps with the touch-up of `959e43f` | clean build of `4eb2bd0`; top sign-off runs | met there (views); open for the present RTL |
+| hold at every corner, lane / top | at least 0 | present RTL: lane +6.6 ps at FF (clean build of `f2b30de`, sign-off); earlier RTL: lane +8.3 ps at FF; top +7.9 ps at FF (sign-off `record`, `ba8be2d`), +8.3 ps flat with the touch-up of `959e43f` | clean build of `4eb2bd0`; top sign-off and flat runs | met there; open for the present RTL |
 | flat timing of the top with every lane as gates | no violation | earlier RTL: `ba8be2d`: func SS setup -7.7 ps (2 endpoints, lane 1 scan inputs), the other three sessions pass; touch-up of `959e43f`: func SS setup -0.4 ps (1 endpoint), the others pass | `flat_timing.py` on both | open |
-| port registers near the mean arrival | within 53.3 ps | earlier RTL: lane 41.3 ps at SS | clean build of `4eb2bd0` | met at the lane there; open for the present RTL |
-| data transition | at most 120 ps | earlier RTL: lane 118.9 ps at SS; top 157.5 ps at `ba8be2d` (20 pins over), 117.2 ps with the touch-up of `959e43f` | clean build of `4eb2bd0`; top: `check_targets.py` and sign-off's electrical check | met at the lane there, top only in a scratch run; open for the present RTL |
-| IR drop, lane / top | 1.0% / 1.5% | earlier RTL: lane 0.28% (clean build of `4eb2bd0`); top: sign-off's `ir` check passed at `ba8be2d` (figure not copied), 0.63% at `df1ec4f` | sign-off runs | met there; open for the present RTL |
-| DRC, LVS, routing | clean | earlier RTL: lane clean (0 DRC, 0 router violations); top `drc` (546 windows), `lvs` and `routing` passed at `ba8be2d` | clean build of `4eb2bd0`; top sign-off of `ba8be2d` | met there; open for the present RTL |
-| power on the workload, lane / block | reported | earlier RTL: lane 89.1 mW (clean build of `4eb2bd0`); block 394.5 mW at `ba8be2d` | sign-off runs (`record`) | (figure); open for the present RTL |
-| lane utilization | 52% | earlier RTL: 52.6% of 60,059 um2 | clean build of `4eb2bd0` | met there; open for the present RTL |
+| port registers near the mean arrival | within 53.3 ps | present RTL: lane 30.8 ps at SS, 19.8 ps at FF (`check_targets.py`); earlier RTL: lane 41.3 ps at SS | clean build of `f2b30de`; clean build of `4eb2bd0` | met at the lane |
+| data transition | at most 120 ps | present RTL: lane 121.1 ps at SS, 1 of 349,489 data pins over (clean build of `f2b30de`); on a copy of its second-round database the closing round of `f3cbe00` took that pin to 99.0 ps; earlier RTL: lane 118.9 ps at SS; top 157.5 ps at `ba8be2d` (20 pins over), 117.2 ps with the touch-up of `959e43f` | clean build of `4eb2bd0`; top: `check_targets.py` and sign-off's electrical check | met at the lane there, top only in a scratch run; open for the present RTL |
+| IR drop, lane / top | 1.0% / 1.5% | present RTL: lane 0.22% (clean build of `f2b30de`); earlier RTL: lane 0.28% (clean build of `4eb2bd0`); top: sign-off's `ir` check passed at `ba8be2d` (figure not copied), 0.63% at `df1ec4f` | sign-off runs | met there; open for the present RTL |
+| DRC, LVS, routing | clean | present RTL: lane clean (0 DRC markers outside the stock rules on 128 of 638 windows, `lvs` and `routing` passed, clean build of `f2b30de`); earlier RTL: lane clean (0 DRC, 0 router violations); top `drc` (546 windows), `lvs` and `routing` passed at `ba8be2d` | clean build of `4eb2bd0`; top sign-off of `ba8be2d` | met there; open for the present RTL |
+| power on the workload, lane / block | reported | present RTL: lane 89.7 mW (clean build of `f2b30de`); earlier RTL: lane 89.1 mW (clean build of `4eb2bd0`); block 394.5 mW at `ba8be2d` | sign-off runs (`record`) | (figure); open for the present RTL |
+| lane utilization | 52% | present RTL: 52.4% of 61,026 um2; earlier RTL: 52.6% of 60,059 um2 | clean build of `f2b30de` (`check_targets.py`); clean build of `4eb2bd0` | met at the lane |
 | top utilization (own core) | 54% | earlier RTL: 53.4% of 20,374 um2 | `check_targets.py`, build of `ba8be2d` | met (within a point) there; open for the present RTL |
 | channel between stacked lanes | at most 12 um (plan 2 um) | earlier RTL: 2.02 um | `check_targets.py` at `8fa718b` | met there; open for the present RTL |
-| SLVT cells, lane / top | at most 25% | earlier RTL: lane 2.59% (clean build of `4eb2bd0`); top 1.16% at `ba8be2d` | `check_targets.py` | met there; open for the present RTL |
-| hold buffers, lane / top | under 10% of cell area (aim 5%) | earlier RTL: lane 4.24% (clean build of `4eb2bd0`); top 4.62% at `ba8be2d` | `check_targets.py` | met there; open for the present RTL |
-| scan shift through every chain | pass | earlier RTL: lane 4 chains pass (clean build of `4eb2bd0`); top 20 chains pass at `ba8be2d` and with the touch-up of `959e43f` | `tests/scan` | met there; open for the present RTL |
+| SLVT cells, lane / top | at most 25% | present RTL: lane 3.63% (clean build of `f2b30de`); earlier RTL: lane 2.59% (clean build of `4eb2bd0`); top 1.16% at `ba8be2d` | `check_targets.py` | met there; open for the present RTL |
+| hold buffers, lane / top | under 10% of cell area (aim 5%) | present RTL: lane 3.57% (clean build of `f2b30de`); earlier RTL: lane 4.24% (clean build of `4eb2bd0`); top 4.62% at `ba8be2d` | `check_targets.py` | met there; open for the present RTL |
+| scan shift through every chain | pass | present RTL: lane 4 chains pass (clean build of `f2b30de`); earlier RTL: lane 4 chains pass (clean build of `4eb2bd0`); top 20 chains pass at `ba8be2d` and with the touch-up of `959e43f` | `tests/scan` | met there; open for the present RTL |
 | timing views against flat timing | stated | earlier RTL: lane of `8fa718b` within 7.7 ps at every port and corner; into lane 1's scan inputs from the top, the views read 11.4 ps (`ba8be2d`) and 13.0 ps (`959e43f`) more slack than flat timing | `make abstract-accuracy`; flat and sign-off reports | stated there; open for the present RTL |
 | stepping B at both levels | SIGNOFF PASS | earlier RTL: lane (scratch, B ECO of `ba8be2d` with the swap stages of `7eb1c7d` and `acae257`): WNS +3.2 ps, hold +8.3 ps, 0 data pins over 80 ps in the flow's timing; sign-off on that layout 28 passed, failed `record` only (no row for `pdd_lane_b` in `runs/signoff.csv`), moved 0.42%; top: ECO moved 0.92% of the cells (`e46f2e2`), not routed | `runs/stepping-b-eco.rst` (scratch) | open |
 
-Open items: the lane's one failing endpoint in the clean build of the present RTL (the clock gate of the step registers, enabled straight from `prof_valid`, with its clock pin at the root of its subtree); a clean `make signoff` of the present RTL at both levels and both steppings (layout, sign-off, scan, flat timing, targets, stepping B's ECO and its sign-off), and `runs/signoff.csv` renewed with `--record` on the adopted layouts; then `make handoff` and the views' accuracy again. Carried over from the earlier RTL, where they were open: the views' scalar check arcs, the cause of their 11 to 13 ps error on lane 1's scan inputs; the session-estimate artefact of -1,154 ps that every top touch-up round reads (endpoint not read); DRT-1231 (the cause in the router is not traced); the top's B ECO (hold after its repair read -32.8 ps on estimates, not traced); the two fixes that the lane's hold record proposes (`runs/closure-lane-hold-corners.rst`); planned repeaters for the profile nets at stepping B's 80 ps (DR15). The traceback's D run that reaches the last node and its D run that ends at a strip's last row are reached only by the traceback's own bench, not by the block's bench (coverage lists them).
+Open items: the `rtl` check's random-run differences at the lane (above); a build that carries `f3cbe00`'s transition step; a clean `make signoff` of the present RTL at both levels and both steppings (layout, sign-off, scan, flat timing, targets, stepping B's ECO and its sign-off), and `runs/signoff.csv` renewed with `--record` on the adopted layouts; then `make handoff` and the views' accuracy again. Carried over from the earlier RTL, where they were open: the views' scalar check arcs, the cause of their 11 to 13 ps error on lane 1's scan inputs; the session-estimate artefact of -1,154 ps that every top touch-up round reads (endpoint not read); DRT-1231 (the cause in the router is not traced); the top's B ECO (hold after its repair read -32.8 ps on estimates, not traced); the two fixes that the lane's hold record proposes (`runs/closure-lane-hold-corners.rst`); planned repeaters for the profile nets at stepping B's 80 ps (DR15). The traceback's D run that reaches the last node and its D run that ends at a strip's last row are reached only by the traceback's own bench, not by the block's bench (coverage lists them).
 The deviation of the strip-synchronous multihit rule from exact multihit stays open (`runs/dr1-multihit.rst`).
 
 ![Top congestion](runs/pdd_top_congestion.png)
