@@ -437,3 +437,13 @@ The table lists every run by stage reached.
      - 0
      - 0 (route)
      - not read
+   * - lane, clean build of ``f2b30de`` (``signoff-clean-build``)
+     - ``f2b30de``
+     - pdd_lane
+     - signed-off layout: setup and hold met, sign-off failed ``rtl`` (random-run differences), ``electrical`` (one pin at 121.1 ps) and ``record``
+     - +0.0031 (sign-off)
+     - 0
+     - +0.0066 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 62,108 (die)

@@ -450,7 +450,7 @@ The three failures:
 - ``electrical``: one pin over the transition limit at SS in both modes, ``_091428_/Y`` at 121.1 ps (limit 120 ps).
   It is an ``OA21x2_ASAP7_75t_R``, the largest OA21, driving the edge memory's ``wd_in[47]`` over 49 um; its load pin read 92.4 ps.
   The closing round saw the miss and sized nothing, since its family has no larger drive, and the split step reads load pins only.
-  ``f3cbe00`` gives such a driver the next faster threshold flavor; on a copy of this lane's second-round database the closing round swapped it to ``OA21x2_ASAP7_75t_L`` (121.1 to 99.0 ps, setup unchanged at +3.1 ps on the session's figures).
+  ``f3cbe00`` gives such a driver the next faster threshold flavor; on a copy of this lane's second-round database the closing round swapped it to ``OA21x2_ASAP7_75t_L`` (121.1 to 99.0 ps); after the round's route of its 4 nets (0 violations) and extraction it read setup +3.1 ps and hold +6.3 ps (``touchup3.json``: 1 cell changed).
 - ``record``: cell area, synthesized cells and timed endpoints differ from ``runs/signoff.csv`` by more than 2%, since the recorded row is of the RTL before the traceback change; it is recorded again with the first passing run of the present RTL.
 - ``rtl``: 10 of 33,611 compare points were left undecided by the proof (``row_oeu[15]``, ``best_de[15]`` of the eight PEs, ``u_special.oj_chain[15]``), and the random runs on which they then rest read::
 
@@ -458,4 +458,7 @@ The three failures:
 
   ``equiv`` proved the final netlist equal to the synthesized one, and ``gatesim`` passed on both netlists from every start, so the difference lies between the RTL and the synthesized netlist as this check reads them.
   The ``emission`` bits are the last stage of each PE's emission shift register, which the netlist names after the array's output wire, and whose next state comes from the stage before it, not from the ungated step registers.
-  The cause is not known; whether the check fails on ``7f139df``'s synthesis (with the gate) as well was being run on a placed lane of each commit when this was written.
+  The check alone (``signoff run signoff/pdd_lane.toml --only rtl -D build=build/check -D stage=global``) on lanes placed without timing as CI places them fails the same way, in about 5 minutes each:
+  on ``f2b30de`` with 16 differences in the same registers (``emission[112]``, ``[113]``, ``[115]`` ... in cycle 1), and on ``7f139df``, whose synthesis still gates the step registers, with 16 differences in the same registers (``emission[112]``, ``[113]``, ``[114]`` ... in cycle 1) and the same 10 undecided points.
+  So ``f2b30de`` did not bring it: it came with the RTL after the freeze or was there before unseen, since the lane of ``c672eb1`` passed ``rtl`` in its clean build.
+  Every difference is in cycle 1 of a run, in registers that a clock gate feeds; a gate's latch has no counterpart in the RTL, so one reading is that the first edge of a random start passes or stops on the latch's random state rather than on the enable. That reading is not checked, and the cause is not known.

@@ -6,7 +6,7 @@ The top level streams the profile to the four lanes in lockstep, defines domains
 
 ![Routed lane](runs/pdd_lane_routed.png)
 
-The routed lane (clean build of `4eb2bd0`): 13 memories in facing pairs on the west, the PE array and controllers along the port edge on the east; fill is not drawn. The routed block top in `runs/pdd_top_routed.png` is that of the build of `ba8be2d` (`make -C flow routed-pictures`' own steps, run by hand on that build) (memory file against the west lanes, lane-drive registers along both edges of the logic strip), the placed levels of the second pass are in `runs/pdd_lane_placed.png` and `runs/pdd_top_placed.png`, and the new top floorplan's candidates in `runs/top-floorplan-*.png`.
+The routed lane (clean build of `f2b30de`, present RTL): 13 memories in facing pairs on the west, the PE array and controllers along the port edge on the east; fill is not drawn. The routed block top in `runs/pdd_top_routed.png` is that of the build of `ba8be2d` (`make -C flow routed-pictures`' own steps, run by hand on that build) (memory file against the west lanes, lane-drive registers along both edges of the logic strip), the placed levels of the second pass are in `runs/pdd_lane_placed.png` and `runs/pdd_top_placed.png`, and the new top floorplan's candidates in `runs/top-floorplan-*.png`.
 
 The specification is `doc/plan.rst`, the ports, packets and registers are in `doc/interface.rst`, and the design review is `doc/design_review.rst`.
 Run records are in `runs/`.
