@@ -460,5 +460,13 @@ The three failures:
   The ``emission`` bits are the last stage of each PE's emission shift register, which the netlist names after the array's output wire, and whose next state comes from the stage before it, not from the ungated step registers.
   The check alone (``signoff run signoff/pdd_lane.toml --only rtl -D build=build/check -D stage=global``) on lanes placed without timing as CI places them fails the same way, in about 5 minutes each:
   on ``f2b30de`` with 16 differences in the same registers (``emission[112]``, ``[113]``, ``[115]`` ... in cycle 1), and on ``7f139df``, whose synthesis still gates the step registers, with 16 differences in the same registers (``emission[112]``, ``[113]``, ``[114]`` ... in cycle 1) and the same 10 undecided points.
-  So ``f2b30de`` did not bring it: it came with the RTL after the freeze or was there before unseen, since the lane of ``c672eb1`` passed ``rtl`` in its clean build.
-  Every difference is in cycle 1 of a run, in registers that a clock gate feeds; a gate's latch has no counterpart in the RTL, so one reading is that the first edge of a random start passes or stops on the latch's random state rather than on the enable. That reading is not checked, and the cause is not known.
+  So ``f2b30de`` did not bring it.
+  The same check on a lane of ``c672eb1`` placed the same way passed (``7 of 7 items passed``, 493 s) with the same 10 undecided points resting on the random runs and no difference.
+  Between ``c672eb1`` and ``7f139df`` the lane's RTL changed only in the traceback change ``6005802`` (``pdd_traceback.sv`` and one constant in ``pdd_pkg.sv``), and the synthesis script not at all, although the traceback touches neither the PE array nor its emission registers.
+  On a lane of ``6005802`` itself, placed the same way, the check fails with the same 16 cycle-1 differences (252 s), so the traceback change brings them; how a change confined to the traceback moves the emission registers' random runs is not known.
+  Every difference is in cycle 1 of a run, in registers behind the clock gate whose enable is ``emission_tick``; a gate's latch has no counterpart in the RTL, so one reading was that the first edge of a random start passes or stops on the latch's random state, but the pass on ``c672eb1``, whose emission registers sit behind the same gate, argues against it. The cause is not known.
+
+
+The top of this build, on the lane's views: placement +10.4 ps (24,095 cells, 50.8% of its core), tree -8.2 ps at one endpoint with hold +14.2 ps, global route -0.1 ps with hold +6.5 ps and no overflow.
+Its detailed route started at about 09:45 and was in a late pass with 89 violations at 11:16, when this was written; the session's stop ends it, so the top has no figures past global route from this build.
+A stepping B ECO of the lane, started by hand beside the top, was stopped by the kernel's out-of-memory killer in its detailed route (20 GB, beside a 22 GB scratch touch-up) and was not run again, since the lane must be built again with ``f3cbe00``.

@@ -15,7 +15,7 @@ Run records are in `runs/`.
 
 Stage: the RTL changed after the last layouts (`runs/rtl-freeze.rst`, changes after the freeze). The lane's traceback now keeps its alignment entries in the edge memory, so the four lanes' walks run side by side, and it crosses a pointer word a cycle along a D run (`6005802`, `runs/traceback-walks.rst`); the port handshakes are cleared from the reset synchronizer's output, so no port takes a beat once the reset has reached the logic (`1adb6e3`, `runs/reset-port-entry.rst`); `flag_margin` resets to 8 (`b16c62b`, `runs/multihit-flag-margin.rst`). CI now judges the top's constraints against lane views from its own placed lane (`1fde659`, `runs/ci-top-constraints.rst`). On the present RTL the bench, coverage, mutants and goals pass at both levels and the four-state run passes, and the bench's throughput figure, now the worst batch period over workloads with long walks, is 25,763 cycles. No layout of the present RTL has been signed off, so the design is not signed off: every layout figure in the table below that names an earlier commit is of the RTL before these changes, and is kept as the record of what the flow reached there.
 
-- Clean build of the present RTL (`runs/signoff-clean-build.rst`, last two sections): the build of `7f665a5` left one lane endpoint failing, the clock gate of the step registers enabled straight from `prof_valid`, whose clock pin is the root of its branch, about 350 ps before the mean register arrival from which the port budget counts. `f2b30de` leaves ungated every register whose enable is an input port (518 in the lane), and its clean build (`make -k -j2 signoff THREADS=7 LANE_THREADS=14` in a fresh clone) took the lane from -70.4 to -1.8 ps at the tree and to +3.1 ps after its second touch-up round, with hold +6.6 ps at FF in sign-off. The lane's sign-off then failed three checks: `electrical` on one pin (121.1 ps against 120 ps, a driver at its family's largest drive, which `f3cbe00` now swaps to a faster threshold flavor; tried on a copy of the lane's database only), `record` (the recorded row is of the earlier RTL), and `rtl`, whose random runs found 16 differences from the RTL in the last stages of the PEs' emission shift registers, in cycle 1, while `equiv` and `gatesim` passed; that cause is not known. The top of that build was in its detailed route when this was written; stepping B was not built.
+- Clean build of the present RTL (`runs/signoff-clean-build.rst`, last two sections): the build of `7f665a5` left one lane endpoint failing, the clock gate of the step registers enabled straight from `prof_valid`, whose clock pin is the root of its branch, about 350 ps before the mean register arrival from which the port budget counts. `f2b30de` leaves ungated every register whose enable is an input port (518 in the lane), and its clean build (`make -k -j2 signoff THREADS=7 LANE_THREADS=14` in a fresh clone) took the lane from -70.4 to -1.8 ps at the tree and to +3.1 ps after its second touch-up round, with hold +6.6 ps at FF in sign-off. The lane's sign-off then failed three checks: `electrical` on one pin (121.1 ps against 120 ps, a driver at its family's largest drive, which `f3cbe00` now swaps to a faster threshold flavor; tried on a copy of the lane's database only), `record` (the recorded row is of the earlier RTL), and `rtl`, whose random runs found 16 differences from the RTL in the last stages of the PEs' emission shift registers, in cycle 1, while `equiv` and `gatesim` passed; that cause is not known. The top of that build reached global route (-0.1 ps, hold +6.5 ps, no overflow) and was in its detailed route when this was written; stepping B was not built.
 
 The planned size is 76,000 cells a lane at P = 8, three times the specification's estimate of 25,000 a lane (114,000 in all), since a PE synthesizes to about 4,500 cells; the size check allows 152,000.
 The lane's core is sized from 52% of its final cell and memory areas, and the top's column from 54% of its own.
@@ -53,7 +53,7 @@ The timing views are written without a driver on any input; the lane's views of 
 | timing views against flat timing | stated | earlier RTL: lane of `8fa718b` within 7.7 ps at every port and corner; into lane 1's scan inputs from the top, the views read 11.4 ps (`ba8be2d`) and 13.0 ps (`959e43f`) more slack than flat timing | `make abstract-accuracy`; flat and sign-off reports | stated there; open for the present RTL |
 | stepping B at both levels | SIGNOFF PASS | earlier RTL: lane (scratch, B ECO of `ba8be2d` with the swap stages of `7eb1c7d` and `acae257`): WNS +3.2 ps, hold +8.3 ps, 0 data pins over 80 ps in the flow's timing; sign-off on that layout 28 passed, failed `record` only (no row for `pdd_lane_b` in `runs/signoff.csv`), moved 0.42%; top: ECO moved 0.92% of the cells (`e46f2e2`), not routed | `runs/stepping-b-eco.rst` (scratch) | open |
 
-Open items: the `rtl` check's random-run differences at the lane (above); a build that carries `f3cbe00`'s transition step; a clean `make signoff` of the present RTL at both levels and both steppings (layout, sign-off, scan, flat timing, targets, stepping B's ECO and its sign-off), and `runs/signoff.csv` renewed with `--record` on the adopted layouts; then `make handoff` and the views' accuracy again. Carried over from the earlier RTL, where they were open: the views' scalar check arcs, the cause of their 11 to 13 ps error on lane 1's scan inputs; the session-estimate artefact of -1,154 ps that every top touch-up round reads (endpoint not read); DRT-1231 (the cause in the router is not traced); the top's B ECO (hold after its repair read -32.8 ps on estimates, not traced); the two fixes that the lane's hold record proposes (`runs/closure-lane-hold-corners.rst`); planned repeaters for the profile nets at stepping B's 80 ps (DR15). The traceback's D run that reaches the last node and its D run that ends at a strip's last row are reached only by the traceback's own bench, not by the block's bench (coverage lists them).
+Open items: the `rtl` check's random-run differences at the lane (above), which the traceback change `6005802` brings (the check passes on a lane of `c672eb1` and fails on one of `6005802`); a build that carries `f3cbe00`'s transition step; a clean `make signoff` of the present RTL at both levels and both steppings (layout, sign-off, scan, flat timing, targets, stepping B's ECO and its sign-off), and `runs/signoff.csv` renewed with `--record` on the adopted layouts; then `make handoff` and the views' accuracy again. Carried over from the earlier RTL, where they were open: the views' scalar check arcs, the cause of their 11 to 13 ps error on lane 1's scan inputs; the session-estimate artefact of -1,154 ps that every top touch-up round reads (endpoint not read); DRT-1231 (the cause in the router is not traced); the top's B ECO (hold after its repair read -32.8 ps on estimates, not traced); the two fixes that the lane's hold record proposes (`runs/closure-lane-hold-corners.rst`); planned repeaters for the profile nets at stepping B's 80 ps (DR15). The traceback's D run that reaches the last node and its D run that ends at a strip's last row are reached only by the traceback's own bench, not by the block's bench (coverage lists them).
 The deviation of the strip-synchronous multihit rule from exact multihit stays open (`runs/dr1-multihit.rst`).
 
 ![Top congestion](runs/pdd_top_congestion.png)
