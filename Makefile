@@ -8,7 +8,7 @@ PYTHON ?= python3
 
 .PHONY: check model traceback cases bench mutants lane top fourstate floorplan-check early clean lane-global top-global lane-views \
         signoff layout layout-lane signoff-lane signoff-top scan scan-lane scan-top flat-timing \
-        targets targets-lane targets-top
+        targets targets-lane targets-top rtlsim
 
 # Everything that CI runs
 check: model traceback bench mutants fourstate early floorplan-check
@@ -85,7 +85,7 @@ layout: layout-lane
 # Stepping A's checks come first and stepping B's ECO after them, so that A's verdict does not wait for B (the clean
 # build of df1ec4f gave the top's sign-off verdict 4 hours 38 minutes after it started). The four-state run serves
 # both steppings, whose RTL is the same.
-signoff: signoff-lane signoff-top scan-lane scan-top flat-timing targets-lane targets-top fourstate signoff-b
+signoff: signoff-lane signoff-top scan-lane scan-top flat-timing targets-lane targets-top fourstate rtlsim signoff-b
 
 signoff-lane: layout-lane
 	signoff run signoff/pdd_lane.toml -j $(THREADS) --out build/signoff/pdd_lane
@@ -108,14 +108,18 @@ targets-lane: layout-lane
 targets-top: layout
 	$(PYTHON) scripts/check_targets.py pdd_top
 
+# Lane netlist against the RTL in lockstep from a zero start, where sign-off's random runs start apart
+rtlsim: layout-lane
+	$(PYTHON) tests/rtlsim/run.py --threads 4
+
 # Stepping B, the timing ECO on stepping A's routed levels, and its sign-off
-.PHONY: layout-b signoff-b signoff-lane-b signoff-top-b scan-b scan-lane-b scan-top-b flat-timing-b targets-b \
+.PHONY: layout-b signoff-b signoff-lane-b signoff-top-b scan-b scan-lane-b scan-top-b flat-timing-b targets-b rtlsim-b \
         targets-lane-b targets-top-b handoff
 
 layout-b: layout
 	$(MAKE) -C flow THREADS=$(THREADS) lane-b top-b
 
-signoff-b: signoff-lane-b signoff-top-b scan-b flat-timing-b targets-b
+signoff-b: signoff-lane-b signoff-top-b scan-b flat-timing-b targets-b rtlsim-b
 
 signoff-lane-b: layout-b
 	signoff run signoff/pdd_lane_b.toml -j $(THREADS) --out build/signoff/pdd_lane_b
@@ -138,6 +142,8 @@ targets-lane-b: layout-b
 	$(PYTHON) scripts/check_targets.py pdd_lane --stepping b
 targets-top-b: layout-b
 	$(PYTHON) scripts/check_targets.py pdd_top --stepping b
+rtlsim-b: layout-b
+	$(PYTHON) tests/rtlsim/run.py --threads 4 --netlist build/pdd_lane_b/final.v
 
 # Hand-off views of both levels and both steppings, in build/handoff
 # The SPEF files are those of the sign-off runs, so run 'make signoff' and 'make signoff-b' first.

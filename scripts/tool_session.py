@@ -2,6 +2,7 @@
 
 import os
 import re
+import signal
 import subprocess
 import threading
 import time
@@ -20,8 +21,16 @@ def say(text):
 def stream(command, output, take, seconds, environment=None, folder=None):
     """Run a tool, write its lines into the open log and hand each to take; returns the exit status"""
     process = subprocess.Popen(command, cwd=folder, env=environment, stdout=subprocess.PIPE,
-                               stderr=subprocess.STDOUT, text=True)
-    timer = threading.Timer(seconds, process.kill)
+                               stderr=subprocess.STDOUT, text=True, start_new_session=True)
+
+    # Kill the whole group, since a compiler or make below the tool keeps the pipe open
+    def stop():
+        try:
+            os.killpg(process.pid, signal.SIGKILL)
+        except ProcessLookupError:
+            pass
+
+    timer = threading.Timer(seconds, stop)
     timer.start()
     try:
         for line in process.stdout:
