@@ -470,3 +470,37 @@ The three failures:
 The top of this build, on the lane's views: placement +10.4 ps (24,095 cells, 50.8% of its core), tree -8.2 ps at one endpoint with hold +14.2 ps, global route -0.1 ps with hold +6.5 ps and no overflow.
 Its detailed route started at about 09:45 and was in a late pass with 89 violations at 11:16, when this was written; the session's stop ends it, so the top has no figures past global route from this build.
 A stepping B ECO of the lane, started by hand beside the top, was stopped by the kernel's out-of-memory killer in its detailed route (20 GB, beside a 22 GB scratch touch-up) and was not run again, since the lane must be built again with ``f3cbe00``.
+
+Clean build of ``f2b30de`` resumed at ``80ad184``
+-------------------------------------------------
+
+The same clone was brought to ``80ad184`` and ``make -k -j2 signoff THREADS=7 LANE_THREADS=14`` was started again at 12:46.
+Between the two commits only ``flow/lib/touchup_repair.tcl`` changed among the flow's inputs (``f3cbe00``), so make built the lane again from its first touch-up round, and the top from its global placement, which reads the lane's views; the stages before them have the same inputs at both commits.
+Stepping B of the lane was started by hand (``make -C flow THREADS=7 lane-b``) once the lane's views were written.
+
+=================================  =======================  ====================  ==================================
+Lane stage                         setup WNS (TNS) at SS    hold WNS              the same stage at ``f2b30de``
+=================================  =======================  ====================  ==================================
+post-route repair (``eco.json``)   -25.9 ps (-1.06 ns)      -2.0 ps               (the same database)
+touch-up, round 1                  -8.7 ps (-0.08 ns)       +5.5 ps               -8.7 ps, 251 cells
+touch-up, round 2                  +3.1 ps (0)              +6.3 ps               +3.1 ps
+closing round                      nothing failed           +6.3 ps               no cell changed
+final stage (``final.json``)       +3.1 ps (0)              +12.8 ps              +3.1 ps, +12.8 ps
+=================================  =======================  ====================  ==================================
+
+The first round's transition step now swapped the driver that sign-off had failed at ``f2b30de`` (``Touch-up: _091428_ OA21x2_ASAP7_75t_R to OA21x2_ASAP7_75t_L, net u_core.u_edge.ram_wdata[47] 121.1 to 99.0 ps``), with 252 cells changed and 819 nets routed again (251 and 815 before), and the closing round read ``0 transition or load misses`` and kept the layout.
+The three rounds took 40 minutes at 14 threads, and the lane's GDS and views were written by 13:40.
+
+The lane's sign-off in the clone (``build/signoff/pdd_lane``) ended::
+
+   SIGNOFF FAIL pdd_lane (not signed off): 26 passed; failed: rtl, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``electrical`` passed, and the figures are those of ``f2b30de`` within a few tenths of a picosecond: setup +3.1 ps at SS and hold +6.3 ps at FF (mode func), 89.7 mW, IR drop 0.22%, 0 DRC markers outside the stock rules on 128 of 638 windows, gatesim 24 of 24, mutants 96.7% and 90%, coverage 99.3% and 99.0%, port skew 30.8 ps, 106,995 placed cells.
+``rtl`` failed with the same 16 cycle-1 differences, which ``runs/rtl-check-random-runs.rst`` reads as the check's start state; ``tests/rtlsim`` passed on this lane's ``final.v`` (6 of 6 runs, 360,006 cycles) and failed on a copy with one emission flop's D moved (2 of 2 runs).
+The lane's scan run (``SCAN PASS pdd_lane``: 4 chains of 2,638 to 2,639 flops) and target check (``TARGETS PASS pdd_lane``: clock pins worst 55.5 ps, 0 of 15,171 over 60 ps; SLVT 3.63%; hold buffers 3.57%; 52.4% of the core) passed.
+
+With the ``tool:`` rows in ``signoff/pending``, the lane's sign-off was run again in the project's checkout on the same databases, to renew its row of ``runs/signoff.csv`` (``signoff run signoff/pdd_lane.toml -j 4 -D build=<the clone's build folder> --record``, 14:41 to 15:38, beside the top's route and the lane's stepping B)::
+
+   SIGNOFF OPEN pdd_lane (not signed off): 27 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``lock`` passed there, and every figure matched the run in the clone.

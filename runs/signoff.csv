@@ -1,19 +1,19 @@
 name,figure,value
 pdd_lane,bench_envelope_cycles,25763
 pdd_lane,bench_lane_pes,8
-pdd_lane,cell_area_um2,12935.4
-pdd_lane,core_area_um2,60059
-pdd_lane,die_area_um2,61131.8
+pdd_lane,cell_area_um2,13476.1
+pdd_lane,core_area_um2,61026
+pdd_lane,die_area_um2,62107.5
 pdd_lane,excepted_endpoints,0
 pdd_lane,exceptions,2
-pdd_lane,hold_slack_ns,0.000238
-pdd_lane,lane_outline,61131.8
+pdd_lane,hold_slack_ns,0.006329
+pdd_lane,lane_outline,62107.5
 pdd_lane,period_ns,1.0666
-pdd_lane,power_mw,88.6181
-pdd_lane,setup_slack_ns,-0.005816
-pdd_lane,synth_cells,81625
-pdd_lane,timed_endpoints,45392
-pdd_lane,wire_length_um,801800
+pdd_lane,power_mw,89.7146
+pdd_lane,setup_slack_ns,0.003101
+pdd_lane,synth_cells,85064
+pdd_lane,timed_endpoints,46320
+pdd_lane,wire_length_um,798522
 pdd_top,bench_envelope_cycles,25763
 pdd_top,bench_lane_pes,8
 pdd_top,block_outline,267161
