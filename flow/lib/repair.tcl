@@ -6,7 +6,10 @@ proc pins_of {net} {
 }
 
 # Setup WNS and TNS (ps)
+# Time the whole design first: after cell swaps the incremental figures can be stale (the lane's B swap read WNS
+# -653.5 ps where no path failed, and +3.5 ps once timed again).
 proc setup_figures {} {
+  sta::find_timing_cmd 1
   return [list [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
 }
 
