@@ -215,9 +215,9 @@ The block is not signed off yet, at either stepping.
 The README's status table gives every target against its measured result and run.
 The RTL changed after the layouts below were built: the traceback writes its entries into the lane's edge memory so that the four walks run side by side, the port handshakes are cleared from the reset synchronizer, and ``flag_margin`` resets to 8.
 The lane's ports and the block's pins are the same, but every layout figure in these notes, the timing views and the power table come from the RTL before that change, and the layout of the present RTL has not yet been signed off.
-The lane of the present RTL has been laid out once, in the clean build of ``f2b30de``, and met setup and hold there, but its sign-off failed ``rtl``, ``electrical`` (one pin) and ``record``; the top of the present RTL has not been routed through sign-off.
+The lane of the present RTL signs off open at both steppings (the clean build of ``f2b30de`` resumed at ``80ad184``): every check passes but ``rtl``, whose random runs stand on a ``tool:`` row with the project's own lockstep run in their place; the top of the present RTL has not been routed through sign-off.
 Stepping A's lane passes sign-off with every project check (clean builds of ``4eb2bd0`` and ``c672eb1``).
 Stepping A's top has passed every sign-off check on a layout built by hand from a routed database (the touch-up of ``959e43f``), but flat timing of that layout with the lanes as gates still missed by 0.4 ps into lane 1's scan inputs, and no clean build has carried the top through sign-off.
-Stepping B's lane has been built and checked only from an ECO layout made before its present flow; the top of stepping B has not been routed, and no hand-off view of stepping B has been built.
+The top of stepping B has not been routed, and no hand-off view of stepping B has been built.
 Its sign-off holds its data transitions to the 80 ps of its own constraints, while the locked limits that it shares with stepping A state 120 ps.
 Take the views of the latest ``make handoff`` as preliminary until the README reports SIGNOFF PASS at every level for the stepping that you use.

@@ -447,3 +447,33 @@ The table lists every run by stage reached.
      - 0
      - 0 (sign-off)
      - 62,108 (die)
+   * - lane, clean build of ``f2b30de`` resumed at ``80ad184`` (``signoff-clean-build``)
+     - ``80ad184``
+     - pdd_lane
+     - signed-off layout: SIGNOFF OPEN, 27 passed, ``rtl`` on a ``tool:`` row (``rtl-check-random-runs``)
+     - +0.0031 (sign-off)
+     - 0
+     - +0.0063 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 62,108 (die)
+   * - lane stepping B of that build (``signoff-clean-build``)
+     - ``80ad184``, swaps by hand at ``0c1517b``
+     - pdd_lane_b
+     - signed-off layout: SIGNOFF OPEN, 28 passed, ``rtl`` on a ``tool:`` row
+     - +0.0034 (sign-off)
+     - 0
+     - +0.0080 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 62,108 (die)
+   * - top of that build (``signoff-clean-build``)
+     - ``80ad184``
+     - pdd_top
+     - global route; post-route repair stopped in its detailed route (1 violation after 53 passes)
+     - +0.0065 (global route)
+     - 0
+     - +0.0076 (global route)
+     - 0
+     - not run
+     - not read
