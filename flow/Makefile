@@ -102,9 +102,15 @@ $(BUILD)/%/routed.odb: $(BUILD)/%/grt.odb lib/detail_route.tcl
 	LEVEL=$* $(OPENROAD_RUN) -log $(@D)/detail_route.log lib/detail_route.tcl > $@.out 2>&1 || { grep -E -A3 "^Error|ERROR" $@.out | tail -8; false; }
 
 # Repair at both corners on the routed database
+# A repair whose detailed route left violations ends with exit code 3, its nets at the violations without wires
+# (lib/eco.tcl); it is routed on in a fresh session.
 $(BUILD)/%/eco.odb: $(BUILD)/%/routed.odb lib/eco.tcl %/route.tcl
 	@echo "== post-route repair of $*"
-	LEVEL=$* $(OPENROAD_RUN) -log $(@D)/eco.log lib/eco.tcl > $@.out 2>&1 || { grep -E -A3 "^Error|ERROR" $@.out | tail -8; false; }
+	LEVEL=$* $(OPENROAD_RUN) -log $(@D)/eco.log lib/eco.tcl > $@.out 2>&1; status=$$?; \
+	if [ $$status -eq 3 ]; then \
+	  LEVEL=$* ECO_RESUME=1 $(OPENROAD_RUN) -log $(@D)/eco_resume.log lib/eco.tcl >> $@.out 2>&1; status=$$?; \
+	fi; \
+	[ $$status -eq 0 ] || { grep -E -A3 "^Error|ERROR" $@.out | tail -8; false; }
 	@cat $(@D)/eco.json
 
 # Run a touch-up round: $(1) is its environment, $(2) its log's name. A round that ends with exit code 3 stopped its

@@ -5,8 +5,35 @@ source $flow_dir/lib/objects.tcl
 source $flow_dir/$level/route.tcl
 source $flow_dir/$level/clock.tcl
 source $flow_dir/lib/skew.tcl
-open_routed_stage routed
-set block [ord::get_db_block]
+
+# The detailed route's passes, and how many of them the post-route repair takes
+# A level may stop this route before the router's tile passes (eco_route_iterations); the nets at any violation left
+# are then routed again in a fresh session (below).
+if {![info exists eco_route_iterations]} {
+  set eco_route_iterations $detail_route_iterations
+}
+
+# Nets named at the violations of a detailed route's report
+proc violation_nets {report} {
+  set block [ord::get_db_block]
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set nets {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ ""} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "Post-route repair: net $name of $report not found"
+    }
+    if {![$net isSpecial] && $net ni $nets} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
 
 # Time the routed layout
 # The kit has one set of extraction rules, so both corners read the same parasitics.
@@ -23,6 +50,31 @@ proc extract_both {file} {
     read_spef -corner $corner $file
   }
 }
+
+# A route that ended with violations is routed on in a fresh session
+# With ECO_RESUME set, the saved database, whose nets at the violations have lost their wires, is opened, routed
+# globally and in detail, and reported. The top's post-route repair of the clean build of f2b30de (at 80ad184) held
+# one M3 spacing violation from its 30th pass to its 52nd, and its 53rd pass, the router's first on stubborn tiles,
+# printed nothing for 55 minutes after 80%; at the top's touch-up, a fresh session's route of a net without wires
+# ended with 0 violations in 11 minutes.
+set eco_resume [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME)}]
+if {$eco_resume} {
+  open_routed_stage eco_unrouted
+  set block [ord::get_db_block]
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -allow_congestion -congestion_report_file $build_dir/congestion_eco_resume.rpt {*}[route_timing_options]
+  detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_iterations
+  set left [llength [violation_nets $build_dir/eco_drc.rpt]]
+  puts "Post-route repair: the fresh session's route left violations on $left nets"
+} else {
+
+open_routed_stage routed
+set block [ord::get_db_block]
+
+# Time the routed layout
 extract_both $build_dir/eco_before.spef
 report_worst_slack -max
 report_worst_slack -min
@@ -83,7 +135,22 @@ if {$route_allow_congestion} {
 }
 pin_access
 global_route {*}$options
-detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1 -droute_end_iter $detail_route_iterations
+detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1 -drc_report_iter_step 10 \
+  -droute_end_iter $eco_route_iterations
+
+# Take the wires off the nets at the violations left, save, and end with exit code 3 for a route in a fresh session
+set nets [violation_nets $build_dir/eco_drc.rpt]
+if {[llength $nets]} {
+  foreach net $nets {
+    puts "Post-route repair: violation left on [$net getName]; its wires are taken off"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  save_stage eco_unrouted
+  exit 3
+}
+}
 check_placement -verbose
 
 # Save before extraction, which drops the router's patches (7 M2 patches were missing from the GDS otherwise)
@@ -95,6 +162,7 @@ report_worst_slack -max
 report_worst_slack -min
 write_figures eco [dict create \
   level $level \
+  routed_in_fresh_session $eco_resume \
   wns_ns [expr {[sta::worst_slack_cmd max] * 1e9}] \
   tns_ns [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
   hold_wns_ns [expr {[sta::worst_slack_cmd min] * 1e9}] \

@@ -23,6 +23,10 @@ set route_congestion_iterations 50
 # chain's wire17064/A) with them, and its worst hold slack before repair went from -51.3 to -6.3 ps.
 set route_critical_nets_percent 10
 set detail_route_iterations 64
+# The post-route repair's route stops after its optimization passes, before the router's passes on tiles, and the nets
+# at any violation left are routed again in a fresh session (lib/eco.tcl): in the clean build of f2b30de (at 80ad184)
+# one M3 spacing violation outlived passes 30 to 52, and pass 53, on stubborn tiles, had not ended after an hour.
+set eco_route_iterations 50
 
 # Fill
 # Each threshold flavor needs fill of its own implant.
