@@ -477,3 +477,33 @@ The table lists every run by stage reached.
      - 0
      - not run
      - not read
+   * - top of that build, post-route repair at ``0422c4d`` (``signoff-clean-build``)
+     - ``0422c4d``, the lane's stages of ``80ad184``
+     - pdd_top
+     - first touch-up round; the second ended with the machine
+     - -0.0101 (touch-up 1)
+     - -0.020
+     - -0.0209 (touch-up 1; hold TNS -0.60)
+     - 0
+     - 0 router violations (post-route repair, after its fresh-session route)
+     - not read
+   * - lane, clean build of ``0422c4d`` (``signoff-clean-build``)
+     - ``0422c4d``
+     - pdd_lane
+     - signed-off layout: SIGNOFF PASS in the build's run (28 passed); ``rtl`` alone on the same databases fails under its ``tool:`` row
+     - +0.0031 (sign-off)
+     - 0
+     - +0.0063 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 62,108 (die)
+   * - top of that build (``signoff-clean-build``)
+     - ``0422c4d``
+     - pdd_top
+     - detailed route, 13 violations after 21 passes, ended with the session
+     - +0.0065 (global route)
+     - 0
+     - +0.0076 (global route)
+     - 0
+     - not reached
+     - not read

@@ -24,6 +24,22 @@ What was read
 The check's own start state cannot be read from its reports, so the cause inside the tool is not known.
 A ``tool:`` row for ``pdd_lane:rtl:random`` and ``pdd_lane_b:rtl:random`` stands in ``signoff/pending``.
 
+Two readings of the RTL in one check
+------------------------------------
+
+In the clean build of ``0422c4d`` (``signoff-clean-build``, its section) the lane's full sign-off in the clone, with the top's detailed route and the lane's stepping B running beside it, passed ``rtl``::
+
+   PASS  rtl          7 of 7 items passed, 4035 s
+
+with 10 of 33,633 compare points on the random runs and ``0 differences from the RTL in 64 random runs of 20000 cycles``; the run's verdict was ``SIGNOFF PASS pdd_lane``, with a note that nothing failed under the row ``pdd_lane:rtl:random``.
+The same check alone on the same databases, run at once from the project's checkout (``signoff run signoff/pdd_lane.toml -j 2 --only rtl -D build=<the clone's build folder>``), failed as before, with 10 of 33,611 compare points on the random runs and the same 16 cycle-1 differences in ``u_core.u_array.emission[112..127]``.
+
+The two runs' folders differ in how the check read the RTL.
+The full run holds two readings, ``read_slang-written`` (01:13) and ``read_slang-optimised`` (01:59), and its proof and random runs followed the second; the run alone holds only the first.
+The first reading's script ends in ``setundef -zero t:$buf; proc -norom; ... opt_expr -keepdc; ... wreduce -keepdc; ... memory_map``, the second's in ``proc; ... synth -run coarse:fine; opt -fast -full; memory_map; opt -full``.
+What makes the check take the second reading in one run and not in the other is not stated by its help and was not read further.
+So on one netlist and one RTL the check passes or fails by the reading it takes, which is the tool's and not the design's; the ``tool:`` rows stay, since the run alone fails under them.
+
 Own check
 ---------
 
@@ -45,7 +61,10 @@ Three seeds drive every input at random after a 16-cycle reset (20,001 cycles ea
    * - same ``f2b30de`` netlist with ``emission[112]``'s D moved to ``stage[0][145]`` (``--mutate``)
      - fail, 6 of 6 runs, first difference in cycles 22 to 73
      - not counted
-   * - final lane of the clean build resumed at ``80ad184`` (``signoff-clean-build``, last section)
+   * - final lane of the clean build resumed at ``80ad184`` (``signoff-clean-build``)
+     - pass, 6 of 6 runs
+     - 360,006
+   * - final lane of the clean build of ``0422c4d`` (``signoff-clean-build``), on which the check failed alone and passed in the full run
      - pass, 6 of 6 runs
      - 360,006
 
