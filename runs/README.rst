@@ -500,7 +500,7 @@ The table lists every run by stage reached.
    * - top of that build (``signoff-clean-build``)
      - ``0422c4d``
      - pdd_top
-     - detailed route, 1 violation after 38 passes, ended with the session
+     - detailed route, 1 violation after 38 passes, stopped to land the records
      - +0.0065 (global route)
      - 0
      - +0.0076 (global route)

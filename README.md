@@ -15,7 +15,7 @@ Run records are in `runs/`.
 
 Stage: the RTL changed after the last layouts (`runs/rtl-freeze.rst`, changes after the freeze). The lane's traceback now keeps its alignment entries in the edge memory, so the four lanes' walks run side by side, and it crosses a pointer word a cycle along a D run (`6005802`, `runs/traceback-walks.rst`); the port handshakes are cleared from the reset synchronizer's output, so no port takes a beat once the reset has reached the logic (`1adb6e3`, `runs/reset-port-entry.rst`); `flag_margin` resets to 8 (`b16c62b`, `runs/multihit-flag-margin.rst`). CI now judges the top's constraints against lane views from its own placed lane (`1fde659`, `runs/ci-top-constraints.rst`). On the present RTL the bench, coverage, mutants and goals pass at both levels and the four-state run passes, and the bench's throughput figure, now the worst batch period over workloads with long walks, is 25,763 cycles. No layout of the present RTL has been signed off, so the design is not signed off: every layout figure in the table below that names an earlier commit is of the RTL before these changes, and is kept as the record of what the flow reached there.
 
-- Clean build of the present RTL (`runs/signoff-clean-build.rst`, its last five sections): `f2b30de` leaves ungated every register whose enable is an input port (518 in the lane), which took the lane from -70.4 to -1.8 ps at the tree, and `f3cbe00` gives a slow driver at its family's largest drive the next faster threshold flavor. The clean build of `f2b30de`, resumed at `80ad184` from the lane's first touch-up round (no flow input before it differs), signs off the lane OPEN: 27 checks passed with `lock`, setup +3.1 ps at SS, hold +6.3 ps at FF and `electrical`, and `rtl` stays open on a `tool:` row. Its random runs read 16 differences, all in cycle 1, on PE 0's last emission stage, whose next state the check's own proof finds equal to the RTL's; the netlist cone of those registers is the same at `c672eb1`, where the check passes, and the project's own lockstep check (`make rtlsim`, `runs/rtl-check-random-runs.rst`) finds no difference from a common start. Stepping B of the lane on that layout signs off OPEN the same way (28 passed, `frozen` among them, setup +3.4 ps, hold +8.0 ps), once `0c1517b` times the whole design before the repair reads its setup figures: without it, the second threshold swap read -653.5 ps where no path failed and stopped, and the stages from that swap on were run by hand at `0c1517b`. The top of that build reached global route (+6.5 ps, hold +7.6 ps, no overflow); its post-route repair was stopped after 53 detailed-route passes with 1 violation left. `0422c4d` stops that route at 50 passes and routes the nets at the violations left in a fresh session: on that build's top it left 0 violations (setup -16.7 ps, hold +8.4 ps), and the first touch-up round read -10.1 ps and hold -20.9 ps before the machine was replaced. The clean build of `0422c4d` from a fresh clone gave the same lane figures stage by stage; its lane sign-off read SIGNOFF PASS (28 passed), with `rtl` passing on the check's second reading of the RTL, while the check alone on the same databases failed on its first reading, so the `tool:` row stays (`runs/rtl-check-random-runs.rst`); scan, targets, `make rtlsim` and the four-state run passed. Its top and the lane's stepping B were still in their layouts at this writing (the top in its detailed route with 1 violation after 38 passes at 03:32, global route +6.5 ps and hold +7.6 ps as before; stepping B in its ECO), and the session ended them there. So the top has no sign-off of the present RTL.
+- Clean build of the present RTL (`runs/signoff-clean-build.rst`, its last five sections): `f2b30de` leaves ungated every register whose enable is an input port (518 in the lane), which took the lane from -70.4 to -1.8 ps at the tree, and `f3cbe00` gives a slow driver at its family's largest drive the next faster threshold flavor. The clean build of `f2b30de`, resumed at `80ad184` from the lane's first touch-up round (no flow input before it differs), signs off the lane OPEN: 27 checks passed with `lock`, setup +3.1 ps at SS, hold +6.3 ps at FF and `electrical`, and `rtl` stays open on a `tool:` row. Its random runs read 16 differences, all in cycle 1, on PE 0's last emission stage, whose next state the check's own proof finds equal to the RTL's; the netlist cone of those registers is the same at `c672eb1`, where the check passes, and the project's own lockstep check (`make rtlsim`, `runs/rtl-check-random-runs.rst`) finds no difference from a common start. Stepping B of the lane on that layout signs off OPEN the same way (28 passed, `frozen` among them, setup +3.4 ps, hold +8.0 ps), once `0c1517b` times the whole design before the repair reads its setup figures: without it, the second threshold swap read -653.5 ps where no path failed and stopped, and the stages from that swap on were run by hand at `0c1517b`. The top of that build reached global route (+6.5 ps, hold +7.6 ps, no overflow); its post-route repair was stopped after 53 detailed-route passes with 1 violation left. `0422c4d` stops that route at 50 passes and routes the nets at the violations left in a fresh session: on that build's top it left 0 violations (setup -16.7 ps, hold +8.4 ps), and the first touch-up round read -10.1 ps and hold -20.9 ps before the machine was replaced. The clean build of `0422c4d` from a fresh clone gave the same lane figures stage by stage; its lane sign-off read SIGNOFF PASS (28 passed), with `rtl` passing on the check's second reading of the RTL, while the check alone on the same databases failed on its first reading, so the `tool:` row stays (`runs/rtl-check-random-runs.rst`); scan, targets, `make rtlsim` and the four-state run passed. Its top and the lane's stepping B were still in their layouts at this writing (the top in its detailed route with 1 violation after 38 passes at 03:32, global route +6.5 ps and hold +7.6 ps as before; stepping B in its ECO), and they were stopped there to land these records. So the top has no sign-off of the present RTL.
 
 The planned size is 76,000 cells a lane at P = 8, three times the specification's estimate of 25,000 a lane (114,000 in all), since a PE synthesizes to about 4,500 cells; the size check allows 152,000.
 The lane's core is sized from 52% of its final cell and memory areas, and the top's column from 54% of its own.
