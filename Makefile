@@ -113,15 +113,18 @@ rtlsim: layout-lane
 	$(PYTHON) tests/rtlsim/run.py --threads 4
 
 # Stepping B, the timing ECO on stepping A's routed levels, and its sign-off
-.PHONY: layout-b signoff-b signoff-lane-b signoff-top-b scan-b scan-lane-b scan-top-b flat-timing-b targets-b rtlsim-b \
+.PHONY: layout-b layout-lane-b signoff-b signoff-lane-b signoff-top-b scan-b scan-lane-b scan-top-b flat-timing-b targets-b rtlsim-b \
         targets-lane-b targets-top-b handoff
 
-layout-b: layout
-	$(MAKE) -C flow THREADS=$(THREADS) lane-b top-b
+# The lane's B ECO reads only the lane's A layout, so it runs beside the top's A layout once a job slot is free.
+layout-lane-b: layout-lane
+	$(MAKE) -C flow THREADS=$(THREADS) lane-b
+layout-b: layout layout-lane-b
+	$(MAKE) -C flow THREADS=$(THREADS) top-b
 
 signoff-b: signoff-lane-b signoff-top-b scan-b flat-timing-b targets-b rtlsim-b
 
-signoff-lane-b: layout-b
+signoff-lane-b: layout-lane-b
 	signoff run signoff/pdd_lane_b.toml -j $(THREADS) --out build/signoff/pdd_lane_b
 
 # The top's levels check reads the lane's own run of stepping B
@@ -129,7 +132,7 @@ signoff-top-b: layout-b signoff-lane-b
 	signoff run signoff/pdd_top_b.toml -j $(THREADS) --out build/signoff/pdd_top_b
 
 scan-b: scan-lane-b scan-top-b
-scan-lane-b: layout-b
+scan-lane-b: layout-lane-b
 	$(PYTHON) tests/scan/run.py --level pdd_lane --stepping b
 scan-top-b: layout-b
 	$(PYTHON) tests/scan/run.py --level pdd_top --stepping b
@@ -138,11 +141,11 @@ flat-timing-b: layout-b
 	$(PYTHON) scripts/flat_timing.py --stepping b
 
 targets-b: targets-lane-b targets-top-b
-targets-lane-b: layout-b
+targets-lane-b: layout-lane-b
 	$(PYTHON) scripts/check_targets.py pdd_lane --stepping b
 targets-top-b: layout-b
 	$(PYTHON) scripts/check_targets.py pdd_top --stepping b
-rtlsim-b: layout-b
+rtlsim-b: layout-lane-b
 	$(PYTHON) tests/rtlsim/run.py --threads 4 --netlist build/pdd_lane_b/final.v
 
 # Hand-off views of both levels and both steppings, in build/handoff
