@@ -507,3 +507,23 @@ The table lists every run by stage reached.
      - 0
      - not reached
      - not read
+   * - lane, clean build of ``007cb39`` (``signoff-clean-build``)
+     - ``007cb39`` (flow and RTL of ``0422c4d``)
+     - pdd_lane
+     - signed-off layout: SIGNOFF OPEN in the build's run (27 passed, ``rtl`` open on its ``tool:`` row)
+     - +0.0031 (sign-off)
+     - 0
+     - +0.0063 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 62,108 (die)
+   * - top of that build (``signoff-clean-build``)
+     - ``007cb39``
+     - pdd_top
+     - post-route repair, in its fresh-session route, stopped to land the records (detailed route: 0 violations after 16 passes)
+     - +0.0065 (global route)
+     - 0
+     - +0.0076 (global route)
+     - 0
+     - not reached
+     - not read

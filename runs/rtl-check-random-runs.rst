@@ -40,6 +40,9 @@ The first reading's script ends in ``setundef -zero t:$buf; proc -norom; ... opt
 What makes the check take the second reading in one run and not in the other is not stated by its help and was not read further.
 So on one netlist and one RTL the check passes or fails by the reading it takes, which is the tool's and not the design's; the ``tool:`` rows stay, since the run alone fails under them.
 
+In the clean build of ``007cb39`` (``signoff-clean-build``, its section), whose lane is that of ``0422c4d`` stage for stage, the full sign-off in the clone held the readings ``read_verilog-written`` and ``read_slang-written``, took no optimised reading, and failed the random runs with the same 16 cycle-1 differences, so that run ended ``SIGNOFF OPEN`` under the row.
+Of the three runs on this lane's netlist, one full run passed and one full run and the run alone failed.
+
 Own check
 ---------
 
@@ -65,6 +68,9 @@ Three seeds drive every input at random after a 16-cycle reset (20,001 cycles ea
      - pass, 6 of 6 runs
      - 360,006
    * - final lane of the clean build of ``0422c4d`` (``signoff-clean-build``), on which the check failed alone and passed in the full run
+     - pass, 6 of 6 runs
+     - 360,006
+   * - final lane of the clean build of ``007cb39`` (``signoff-clean-build``), on which the full run failed
      - pass, 6 of 6 runs
      - 360,006
 
