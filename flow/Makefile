@@ -191,7 +191,7 @@ $(BUILD)/pdd_top/floorplan.odb: $(BUILD)/pdd_lane/pdd_lane.lef
 # The top's constraint check at global placement times the paths at the lane's pins by its view, so placement without
 # timing reads one too. CI writes it from its own untimed lane (LANE_VIEW_STAGE=global LANE_VIEW_MARGINS=0).
 $(BUILD)/pdd_top/global.odb: $(BUILD)/pdd_lane/pdd_lane_SS.lib
-$(BUILD)/pdd_top/cts.odb: $(foreach corner,SS FF,$(BUILD)/pdd_lane/pdd_lane_$(corner).lib)
+$(BUILD)/pdd_top/cts.odb: $(foreach corner,SS FF,$(BUILD)/pdd_lane/pdd_lane_$(corner).lib) lib/clock_trunk.tcl
 
 # Local clock skew of the routed levels, on their extracted wires
 skew: $(BUILD)/pdd_lane/local_skew_final_SS.txt $(BUILD)/pdd_top/local_skew_final_SS.txt

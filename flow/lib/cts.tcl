@@ -488,8 +488,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Delay the top's own tree by the blocks' insertion delay
-# A chain of buffers between the port's buffer and the rest of the tree brings the top's registers level with the
-# registers inside the blocks, whose delay the blocks' timing views give as the clock tree path.
+# A chain of buffers between the trunk's far end and the tree's root brings the top's registers level with the
+# registers inside the blocks, whose delay the blocks' timing views give as the clock tree path. The chain stands
+# beside the root, so that its buffers drive only a short wire.
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -514,8 +515,10 @@ if {[llength $block_pins]} {
     }
   }
   set block_clock [get_pins [lmap pin $block_pins {concat [[$pin getInst] getName]/[[$pin getMTerm] getName]}]]
-  set chain_net $root_net
-  set loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] && [$iterm getInst] ne $lane_feed ? $iterm : [continue]}}]
+  source $flow_dir/lib/clock_trunk.tcl
+  set chain_net [buffer_clock_trunk $root_net [list $lane_feed] $cts_trunk_slew_aim_ps $cts_port_buffer $cts_trunk_limit]
+  set loads [lmap iterm [$chain_net getITerms] {expr {[$iterm isInputSignal] && [$iterm getInst] ne $lane_feed ? $iterm : [continue]}}]
+  lassign [[[lindex $loads 0] getInst] getLocation] chain_x chain_y
   set step 0
   while 1 {
     set block_registers [expr {[mean_arrival $block_clock] + $insertion}]
@@ -532,8 +535,7 @@ if {[llength $block_pins]} {
       $iterm disconnect
       $iterm connect $net
     }
-    lassign [$root getLocation] x y
-    $buffer setLocation [expr {$x + [dbu [expr {1.0 * $step}]]}] [expr {$y - [dbu 1.08]}]
+    $buffer setLocation [expr {$chain_x + [dbu [expr {1.0 * $step}]]}] [expr {$chain_y - [dbu 1.08]}]
     $buffer setPlacementStatus PLACED
     set chain_net $net
     incr step

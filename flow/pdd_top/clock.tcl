@@ -26,8 +26,12 @@ set cts_block_buffer BUFx16f_ASAP7_75t_R
 # The column buffer drives the four feed buffers over about 120 um of wire: with a BUFx16f, their inputs read up to
 # 63.7 ps at SS on 8fa718b's routed top, and up to 75.8 ps at global route in a trial of the sized-up tree.
 set cts_column_buffer BUFx24_ASAP7_75t_R
-# The chain's last buffer drives the long wire to the tree's root: a BUFx4 there left 88 ps at its far end at SS.
 set cts_chain_buffer BUFx8_ASAP7_75t_R
+# The trunk from the port's buffer to the chain beside the tree's root is halved by buffers until its pins read this
+# at SS on placement estimates (ps): 25 ps inside the 60 ps limit, since the routed top of 8fa718b read up to 24 ps more
+# than this stage's estimate on its long column nets. The limit bounds the buffers that the trunk may take.
+set cts_trunk_slew_aim_ps 35
+set cts_trunk_limit 8
 set cts_chain_step_ps 25
 set cts_chain_limit 40
 # The routed top's registers stood 74 ps later against the lanes' clock pins than this stage estimates (643.0 against
