@@ -488,9 +488,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Delay the top's own tree by the blocks' insertion delay
-# A chain of buffers between the trunk's far end and the tree's root brings the top's registers level with the
-# registers inside the blocks, whose delay the blocks' timing views give as the clock tree path. The chain stands
-# beside the root, so that its buffers drive only a short wire.
+# A chain of buffers in front of the trunk's last buffer brings the top's registers level with the registers inside
+# the blocks, whose delay the blocks' timing views give as the clock tree path. The chain stands beside that buffer,
+# so that its buffers drive only a short wire.
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -516,9 +516,12 @@ if {[llength $block_pins]} {
   }
   set block_clock [get_pins [lmap pin $block_pins {concat [[$pin getInst] getName]/[[$pin getMTerm] getName]}]]
   source $flow_dir/lib/clock_trunk.tcl
-  set chain_net [buffer_clock_trunk $root_net [list $lane_feed] $cts_trunk_slew_aim_ps $cts_port_buffer $cts_trunk_limit]
-  set loads [lmap iterm [$chain_net getITerms] {expr {[$iterm isInputSignal] && [$iterm getInst] ne $lane_feed ? $iterm : [continue]}}]
-  lassign [[[lindex $loads 0] getInst] getLocation] chain_x chain_y
+  set trunk [buffer_clock_trunk $root_net [list $lane_feed] $cts_trunk_slew_aim_ps $cts_port_buffer $cts_trunk_limit]
+  # The chain goes in front of the trunk's last buffer, which drives the tree's top nets as the trunk left them
+  set chain_net [lindex $trunk end-1]
+  set last_buffer [[[lindex $trunk end] getFirstOutput] getInst]
+  set loads [list [$last_buffer findITerm A]]
+  lassign [$last_buffer getLocation] chain_x chain_y
   set step 0
   while 1 {
     set block_registers [expr {[mean_arrival $block_clock] + $insertion}]

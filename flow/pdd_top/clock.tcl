@@ -27,9 +27,9 @@ set cts_block_buffer BUFx16f_ASAP7_75t_R
 # 63.7 ps at SS on 8fa718b's routed top, and up to 75.8 ps at global route in a trial of the sized-up tree.
 set cts_column_buffer BUFx24_ASAP7_75t_R
 set cts_chain_buffer BUFx8_ASAP7_75t_R
-# The trunk from the port's buffer to the chain beside the tree's root is halved by buffers until its pins read this
-# at SS on placement estimates (ps): 25 ps inside the 60 ps limit, since the routed top of 8fa718b read up to 24 ps more
-# than this stage's estimate on its long column nets. The limit bounds the buffers that the trunk may take.
+# The trunk from the port's buffer to the top of the tree is halved by buffers until its pins read this at SS on
+# placement estimates (ps): 25 ps inside the 60 ps clock limit, since routed long column nets read up to 24 ps more
+# than this stage's estimate. The limit bounds the buffers that the trunk may take.
 set cts_trunk_slew_aim_ps 35
 set cts_trunk_limit 8
 set cts_chain_step_ps 25
