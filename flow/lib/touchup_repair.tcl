@@ -274,6 +274,30 @@ if {[info exists touchup_slew_margin]} {
     [expr {[info exists ::touchup_gate_each_driver] ? 0.0 : ""}]
 }
 
+# Size a new buffer on a clock path to its load
+# The constraints hold every pin on a clock path to their clock limit, the buffer's own output among them, and a setup
+# slack does not read a clock pin's transition. The buffer steps up its family while its output or a load pin reads
+# over the aim, and keeps the last size that does not take its input net over the aim or further over it than it was.
+proc size_clock_buffer {buffer aim_ps} {
+  set output [get_pins -of_objects $buffer -filter "direction==output"]
+  set input [get_pins -of_objects $buffer -filter "direction==input"]
+  set output_net [get_nets -of_objects $output]
+  set input_net [get_nets -of_objects $input]
+  set input_bound [expr {max($aim_ps, [net_slew $input_net])}]
+  set inst [sta::sta_to_db_inst $buffer]
+  while {[net_slew $output_net] > $aim_ps} {
+    set master [stronger_master [$inst getMaster]]
+    if {$master eq ""} break
+    set previous [[$inst getMaster] getName]
+    replace_cell $buffer $master
+    if {[net_slew $input_net] > $input_bound} {
+      replace_cell $buffer $previous
+      break
+    }
+  }
+  return [[$inst getMaster] getName]
+}
+
 # Hang clock pins at the far end of a long leaf net on a buffer of their own
 # Sign-off judges clock-pin transitions at the typical corner, which the touch-up does not load, so a limit at SS
 # stands in for that one. The slow pins of one net are grouped by place (within the tree's cluster diameter), and
@@ -329,9 +353,12 @@ proc split_slow_clock_sinks {limit_ps diameter_um buffer_cell} {
       set worst [tcl::mathfunc::max {*}[lmap pin $members {get_property $pin slew_max}]]
       insert_buffer -buffer_cell $buffer_cell -net [get_nets $name] -load_pins $members -location [list $x $y] \
         -buffer_name clkbuf_split_$count -net_name clknet_split_$count
-      set after [tcl::mathfunc::max {*}[lmap pin $members {get_property $pin slew_max}]]
-      puts [format "Touch-up: %d clock pins of %s at up to %.1f ps moved to clkbuf_split_%d at (%.1f, %.1f) um, now up to %.1f ps" \
-        [llength $members] $name $worst $count $x $y $after]
+      set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $members 0]] \
+        -filter "direction==output"]]
+      set cell [size_clock_buffer $buffer $limit_ps]
+      set after [net_slew [get_nets -of_objects [lindex $members 0]]]
+      puts [format "Touch-up: %d clock pins of %s at up to %.1f ps moved to %s (%s) at (%.1f, %.1f) um, now up to %.1f ps" \
+        [llength $members] $name $worst [get_full_name $buffer] $cell $x $y $after]
       incr count
     }
   }
@@ -361,6 +388,7 @@ proc pin_setup_slack {pin} {
 # the tree delays its whole branch, so it goes only where a pin would otherwise break the limit.
 proc split_slow_nets {aim_ps clock_aim_ps data_buffer clock_buffer} {
   set register_clocks [dict create]
+  set clock_nets [dict create]
   foreach pin [sta::all_registers -clock_pins] {
     dict set register_clocks [get_full_name $pin] 1
   }
@@ -374,11 +402,15 @@ proc split_slow_nets {aim_ps clock_aim_ps data_buffer clock_buffer} {
     if {$slew <= min($aim_ps, $clock_aim_ps)} continue
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} continue
-    set clock [expr {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"}]
+    # A pin that the timer traces into the clock network counts as clock, whatever its net's type.
+    set clock [expr {[sta::is_clock $pin] || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"}]
     # Stepping B's tree is frozen: its nets take no buffer.
     if {$clock && [info exists ::touchup_keep_clock_tree]} continue
     if {$slew <= ($clock ? $clock_aim_ps : $aim_ps)} continue
     dict lappend nets [get_full_name $net] $pin
+    if {$clock} {
+      dict set clock_nets [get_full_name $net] 1
+    }
   }
   # With touchup_gate_each_split set, each net's worst setup slack through its driver is read on the routed wires
   # before any split, as the figure that its split is held to.
@@ -409,18 +441,24 @@ proc split_slow_nets {aim_ps clock_aim_ps data_buffer clock_buffer} {
     }
     set x [expr {($x + $driver_x) / 2}]
     set y [expr {($y + $driver_y) / 2}]
-    set cell [expr {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK" ? $clock_buffer : $data_buffer}]
+    set clock [dict exists $clock_nets $name]
+    set cell [expr {$clock ? $clock_buffer : $data_buffer}]
     set worst [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
     insert_buffer -buffer_cell $cell -net $net -load_pins $pins -location [list $x $y] \
       -buffer_name slewbuf_split_$count -net_name slewnet_split_$count
     # With one load pin the command ignores -net and its names, so the new buffer is found as the pins' driver.
     set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] \
       -filter "direction==output"]]
+    # On a clock path the buffer is sized to the clock limit, which a setup slack does not read.
+    if {$clock} {
+      set clock_aim [expr {[info exists ::touchup_clock_slew_ps] ? $::touchup_clock_slew_ps : $clock_aim_ps}]
+      set cell [size_clock_buffer $buffer $clock_aim]
+    }
     # With touchup_gate_each_split set, the buffer is first sized to its load: each larger size is kept while the
     # worst setup slack through the net's driver gains by it. On the B lane of ba8be2d, 56 of the 59 endpoints that
     # failed setup after the first round's route ran through a split buffer, the worst a BUFx4 taking 70.5 ps to drive
     # 14.6 fF at SS.
-    if {[info exists ::touchup_gate_each_split]} {
+    if {!$clock && [info exists ::touchup_gate_each_split]} {
       set buffer_inst [sta::sta_to_db_inst $buffer]
       set slack [pin_setup_slack $driver]
       while {[set master [stronger_master [$buffer_inst getMaster]]] ne ""} {
