@@ -1,71 +1,152 @@
 # Clock trunk of a level with hardened blocks (sourced by cts.tcl)
 
+# Time the whole design on placement estimates after netlist edits
+# After buffers are added by odb, an update of the timing reads some of their pins' slews from before the edit: the
+# trunk of the clean build of 1554d54 read 12.6 ps on the tree's root input, which its global route read at 44.1 ps
+# and its own placement estimates at 51.0 ps.
+proc time_placed_clock {} {
+  global flow_dir level
+  read_checked_sdc $flow_dir/$level/func.sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  sta::find_timing_cmd 1
+}
+
+# Group the loads of a net by place
+# A load joins the first group whose first load lies within reach (Manhattan); each group is a list of loads.
+proc group_loads_by_place {loads reach} {
+  set groups {}
+  foreach iterm $loads {
+    lassign [pin_centre $iterm] x y
+    set placed 0
+    for {set g 0} {$g < [llength $groups]} {incr g} {
+      lassign [pin_centre [lindex $groups $g 0]] gx gy
+      if {abs($x - $gx) + abs($y - $gy) <= $reach} {
+        lset groups $g end+1 $iterm
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} { lappend groups [list $iterm] }
+  }
+  return $groups
+}
+
 # Buffer the trunk from the port's buffer to the tree
 # The tree builder stands the top of its tree among the registers, far from the clock port at the die's edge, and the
 # constraints hold every pin on a clock path to their clock limit. The loads of the port buffer's net, but for the
-# lanes' feed, which keeps its own buffers, move to a trunk buffer halfway between the net's driver and their centre;
-# while any pin of the trunk reads over the trunk's aim, the net that holds it is halved the same way. Every load of
-# the tree keeps one depth, and each trunk net but the last has one load, the next trunk buffer. Returns the trunk's
-# nets from the port on.
-proc buffer_clock_trunk {net skip aim_ps buffer_cell limit} {
-  global flow_dir level
+# lanes' feed, which keeps its own buffers, move to the trunk's head buffer beside the port's buffer. The head's loads
+# are grouped by place, and each group gets a branch of buffers spaced evenly between the head and the group's centre,
+# the same number on every branch, so that every load of the tree keeps one depth. The branches start with no buffer
+# and take one more each, until every pin of the trunk reads within the aim at SS on placement estimates.
+# Returns the head buffer.
+proc buffer_clock_trunk {net skip aim_ps buffer_cell limit group_um} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_cell]
-  set trunk [list $net]
-  set slow $net
-  set count 0
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && [$iterm getInst] ni $skip ? $iterm : [continue]}}]
+  lassign [pin_centre [$net getFirstOutput]] dx dy
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [pin_centre $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set cx [expr {$sum_x / [llength $loads]}]
+  set cy [expr {$sum_y / [llength $loads]}]
+
+  # The head stands 5 um from the port's buffer towards the loads' centre.
+  set distance [expr {max(abs($cx - $dx) + abs($cy - $dy), 1)}]
+  set share [expr {min(1.0, [dbu 5.0] / double($distance))}]
+  set head [odb::dbInst_create $block $master clkbuf_trunk_head]
+  set head_net [odb::dbNet_create $block clk_trunk_head]
+  $head_net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $head_net
+  }
+  [$head findITerm A] connect $net
+  [$head findITerm Y] connect $head_net
+  set hx [expr {round($dx + $share * ($cx - $dx))}]
+  set hy [expr {round($dy + $share * ($cy - $dy))}]
+  $head setLocation $hx $hy
+  $head setPlacementStatus PLACED
+  set groups [group_loads_by_place $loads [dbu $group_um]]
+  puts [format "Clock trunk: head %s at (%.1f, %.1f) um, %d loads in %d groups" [$head getName] [microns $hx] \
+    [microns $hy] [llength $loads] [llength $groups]]
+
+  set depth 0
   while 1 {
-    if {$count >= $limit} {
-      error [format "the clock trunk still reads %.1f ps after %d buffers, over its aim of %.1f ps" \
-        $worst_slew $count $aim_ps]
+    # Branches of depth buffers
+    set buffers {}
+    set nets [list $net $head_net]
+    for {set g 0} {$g < [llength $groups]} {incr g} {
+      set group [lindex $groups $g]
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $group {
+        lassign [pin_centre $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set gx [expr {$sum_x / [llength $group]}]
+      set gy [expr {$sum_y / [llength $group]}]
+      set feed $head_net
+      for {set k 1} {$k <= $depth} {incr k} {
+        set buffer [odb::dbInst_create $block $master clkbuf_trunk_${g}_$k]
+        set branch [odb::dbNet_create $block clk_trunk_${g}_$k]
+        $branch setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $branch
+        set fraction [expr {double($k) / ($depth + 1)}]
+        $buffer setLocation [expr {round($hx + $fraction * ($gx - $hx))}] [expr {round($hy + $fraction * ($gy - $hy))}]
+        $buffer setPlacementStatus PLACED
+        lappend buffers $buffer
+        lappend nets $branch
+        set feed $branch
+      }
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $feed
+      }
     }
-    set loads [lmap iterm [$slow getITerms] {expr {[$iterm isInputSignal] && [$iterm getInst] ni $skip ? $iterm : [continue]}}]
-    lassign [pin_centre [$slow getFirstOutput]] dx dy
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $loads {
-      lassign [pin_centre $iterm] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set cx [expr {$sum_x / [llength $loads]}]
-    set cy [expr {$sum_y / [llength $loads]}]
-    set buffer [odb::dbInst_create $block $master clkbuf_trunk_$count]
-    set half [odb::dbNet_create $block clk_trunk_$count]
-    $half setSigType CLOCK
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $half
-    }
-    [$buffer findITerm A] connect $slow
-    [$buffer findITerm Y] connect $half
-    $buffer setLocation [expr {($dx + $cx) / 2}] [expr {($dy + $cy) / 2}]
-    $buffer setPlacementStatus PLACED
-    set trunk [linsert $trunk [expr {[lsearch -exact $trunk $slow] + 1}] $half]
-    puts [format "Clock trunk: %d loads of %s moved to %s at (%.1f, %.1f) um" [llength $loads] [$slow getName] \
-      [$buffer getName] [microns [expr {($dx + $cx) / 2}]] [microns [expr {($dy + $cy) / 2}]]]
-    incr count
 
     # Time the trunk
-    read_checked_sdc $flow_dir/$level/func.sdc
-    set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
+    time_placed_clock
     set worst_slew 0.0
-    foreach trunk_net $trunk {
+    set worst_pin ""
+    foreach trunk_net $nets {
       foreach iterm [$trunk_net getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getInst] in $skip} continue
+        if {[$iterm getInst] in $skip} continue
         set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
         set slew [get_property [get_pins $name] slew_max]
-        puts [format "Clock trunk: %s at %.1f ps on %s" $name $slew [$trunk_net getName]]
         if {$slew > $worst_slew} {
           set worst_slew $slew
-          set slow $trunk_net
+          set worst_pin $name
         }
       }
     }
+    puts [format "Clock trunk: %d buffers a branch, worst pin %s at %.1f ps" $depth $worst_pin $worst_slew]
     if {$worst_slew <= $aim_ps} break
+    if {$depth >= $limit} {
+      error [format "the clock trunk still reads %.1f ps at %s with %d buffers a branch, over its aim of %.1f ps" \
+        $worst_slew $worst_pin $depth $aim_ps]
+    }
+
+    # Take the branches back for one more buffer each
+    foreach group $groups {
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $head_net
+      }
+    }
+    foreach buffer $buffers {
+      set branch [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $branch
+    }
+    incr depth
   }
-  puts [format "Clock trunk: %d buffers, worst pin %.1f ps" $count $worst_slew]
   global_connect
-  return $trunk
+  return $head
 }

@@ -488,9 +488,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Delay the top's own tree by the blocks' insertion delay
-# A chain of buffers in front of the trunk's last buffer brings the top's registers level with the registers inside
-# the blocks, whose delay the blocks' timing views give as the clock tree path. The chain stands beside that buffer,
-# so that its buffers drive only a short wire.
+# A chain of buffers in front of the trunk's head brings the top's registers level with the registers inside the
+# blocks, whose delay the blocks' timing views give as the clock tree path. The chain stands beside the head, so that
+# its buffers drive only a short wire.
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -516,12 +516,12 @@ if {[llength $block_pins]} {
   }
   set block_clock [get_pins [lmap pin $block_pins {concat [[$pin getInst] getName]/[[$pin getMTerm] getName]}]]
   source $flow_dir/lib/clock_trunk.tcl
-  set trunk [buffer_clock_trunk $root_net [list $lane_feed] $cts_trunk_slew_aim_ps $cts_port_buffer $cts_trunk_limit]
-  # The chain goes in front of the trunk's last buffer, which drives the tree's top nets as the trunk left them
-  set chain_net [lindex $trunk end-1]
-  set last_buffer [[[lindex $trunk end] getFirstOutput] getInst]
-  set loads [list [$last_buffer findITerm A]]
-  lassign [$last_buffer getLocation] chain_x chain_y
+  set head [buffer_clock_trunk $root_net [list $lane_feed] $cts_trunk_slew_aim_ps $cts_port_buffer $cts_trunk_limit \
+    $cts_trunk_group_um]
+  # The chain goes in front of the trunk's head, which drives the trunk's branches as the trunk left them
+  set chain_net [[$head findITerm A] getNet]
+  set loads [list [$head findITerm A]]
+  lassign [$head getLocation] chain_x chain_y
   set step 0
   while 1 {
     set block_registers [expr {[mean_arrival $block_clock] + $insertion}]

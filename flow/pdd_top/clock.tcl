@@ -27,11 +27,13 @@ set cts_block_buffer BUFx16f_ASAP7_75t_R
 # 63.7 ps at SS on 8fa718b's routed top, and up to 75.8 ps at global route in a trial of the sized-up tree.
 set cts_column_buffer BUFx24_ASAP7_75t_R
 set cts_chain_buffer BUFx8_ASAP7_75t_R
-# The trunk from the port's buffer to the top of the tree is halved by buffers until its pins read this at SS on
-# placement estimates (ps): 25 ps inside the 60 ps clock limit, since routed long column nets read up to 24 ps more
-# than this stage's estimate. The limit bounds the buffers that the trunk may take.
+# The trunk's branches from the port's buffer to the tree take buffers until their pins read this at SS on placement
+# estimates (ps): 25 ps inside the 60 ps clock limit, since routed long column nets read up to 24 ps more than this
+# stage's estimate. The limit bounds the buffers that a branch may take. Loads of the port's net within the group's
+# reach of each other (Manhattan, um) share a branch.
 set cts_trunk_slew_aim_ps 35
 set cts_trunk_limit 8
+set cts_trunk_group_um 20
 set cts_chain_step_ps 25
 set cts_chain_limit 40
 # The routed top's registers stood 74 ps later against the lanes' clock pins than this stage estimates (643.0 against
