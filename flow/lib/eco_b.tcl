@@ -67,11 +67,13 @@ step_done parasitics
 proc hold_at {corner} {
   return [expr {[sta::worst_slack_scene [sta::find_scene $corner] min] * 1e12}]
 }
-proc setup_kept {wns_before tns_before} {
+proc setup_within {wns_before tns_before wns tns} {
   global eco_b_setup_guard_ps
-  lassign [setup_figures] wns tns
   set floor [expr {max(min($wns_before, $eco_b_setup_guard_ps) - 0.5, min($wns_before, 0.0))}]
   return [expr {$wns >= $floor && $tns >= $tns_before - 1.0}]
+}
+proc setup_kept {wns_before tns_before} {
+  return [setup_within $wns_before $tns_before {*}[setup_figures]]
 }
 
 # Pins over the transition limit, by net, on data nets or on clock nets
@@ -315,6 +317,9 @@ set name_index 0
 set new_cells {}
 set split 0
 set left {}
+# Each split is timed once: a kept split's figures are the next one's starting figures, and a split taken back leaves
+# those it started from.
+lassign [setup_figures] wns tns
 dict for {name entries} [slow_pins] {
   set net [get_nets $name]
   set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
@@ -336,12 +341,14 @@ dict for {name entries} [slow_pins] {
     set x [expr {$x + $pin_x / [llength $pins]}]
     set y [expr {$y + $pin_y / [llength $pins]}]
   }
-  lassign [setup_figures] wns tns
   # Name the new buffer and net, since insert_buffer crashed while it made a name of its own
   insert_buffer -buffer_cell $eco_b_split_buffer -net $net -load_pins $pins \
     -location [list [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]] \
     -buffer_name [new_name split_buffer] -net_name [new_name split_net]
-  if {[setup_kept $wns $tns]} {
+  lassign [setup_figures] wns_split tns_split
+  if {[setup_within $wns $tns $wns_split $tns_split]} {
+    set wns $wns_split
+    set tns $tns_split
     incr split
     lappend new_cells [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] \
       -filter "direction==output"]]]
