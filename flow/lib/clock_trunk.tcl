@@ -12,6 +12,18 @@ proc time_placed_clock {} {
   sta::find_timing_cmd 1
 }
 
+# Centre of a list of pins (database units)
+proc loads_centre {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [pin_centre $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
 # Group the loads of a net by place
 # A load joins the first group whose first load lies within reach (Manhattan); each group is a list of loads.
 proc group_loads_by_place {loads reach} {
@@ -45,15 +57,7 @@ proc buffer_clock_trunk {net skip aim_ps buffer_cell limit group_um} {
   set master [[ord::get_db] findMaster $buffer_cell]
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && [$iterm getInst] ni $skip ? $iterm : [continue]}}]
   lassign [pin_centre [$net getFirstOutput]] dx dy
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $loads {
-    lassign [pin_centre $iterm] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set cx [expr {$sum_x / [llength $loads]}]
-  set cy [expr {$sum_y / [llength $loads]}]
+  lassign [loads_centre $loads] cx cy
 
   # The head stands 5 um from the port's buffer towards the loads' centre.
   set distance [expr {max(abs($cx - $dx) + abs($cy - $dy), 1)}]
@@ -82,15 +86,7 @@ proc buffer_clock_trunk {net skip aim_ps buffer_cell limit group_um} {
     set nets [list $net $head_net]
     for {set g 0} {$g < [llength $groups]} {incr g} {
       set group [lindex $groups $g]
-      set sum_x 0
-      set sum_y 0
-      foreach iterm $group {
-        lassign [pin_centre $iterm] x y
-        incr sum_x $x
-        incr sum_y $y
-      }
-      set gx [expr {$sum_x / [llength $group]}]
-      set gy [expr {$sum_y / [llength $group]}]
+      lassign [loads_centre $group] gx gy
       set feed $head_net
       for {set k 1} {$k <= $depth} {incr k} {
         set buffer [odb::dbInst_create $block $master clkbuf_trunk_${g}_$k]
