@@ -527,3 +527,33 @@ The table lists every run by stage reached.
      - 0
      - not reached
      - not read
+   * - lane, clean build of ``1554d54`` (``signoff-clean-build``)
+     - ``1554d54``
+     - pdd_lane
+     - signed-off layout: SIGNOFF OPEN in the build's run (27 passed, ``rtl`` open on its ``tool:`` row)
+     - +0.0031 (final stage)
+     - 0
+     - +0.0063 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 62,108 (die)
+   * - top of that build, from its tree stage at ``aef4427`` (``signoff-clean-build``, ``clock-path-transitions``)
+     - ``2808442``
+     - pdd_top
+     - post-route repair, in its route, when the records were landed (detailed route: 0 violations after 27 passes)
+     - +0.0140 (global route)
+     - 0
+     - +0.0067 (global route)
+     - 0
+     - not reached
+     - not read
+   * - top tree stage of ``1554d54``, trunk probe (``clock-path-transitions``)
+     - ``1554d54``
+     - pdd_top
+     - global route; detailed route stopped at the session's end (1 violation after 31 passes)
+     - +0.0120 (global route)
+     - 0
+     - +0.0065 (global route)
+     - 0
+     - not reached
+     - not read
