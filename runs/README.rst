@@ -540,12 +540,12 @@ The table lists every run by stage reached.
    * - top of that build, from its tree stage at ``aef4427`` (``signoff-clean-build``, ``clock-path-transitions``)
      - ``2808442``
      - pdd_top
-     - post-route repair, in its route, when the records were landed (detailed route: 0 violations after 27 passes)
-     - +0.0140 (global route)
+     - first touch-up round, running when the records were landed (detailed route 0 violations after 27 passes; post-route repair's route 0 after 39)
+     - -0.0384 (post-route repair)
+     - -0.089
+     - +0.0025 (post-route repair)
      - 0
-     - +0.0067 (global route)
-     - 0
-     - not reached
+     - 0 router violations
      - not read
    * - top tree stage of ``1554d54``, trunk probe (``clock-path-transitions``)
      - ``1554d54``

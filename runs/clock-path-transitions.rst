@@ -98,6 +98,14 @@ lanes' feed, which the trunk does not touch: ``clkbuf_feed_1/A`` 63.3 ps and ``c
 driver ``clkbuf_blocks`` is a BUFx24 at (306.8, 113.1) um).
 Those two are before the post-route repair and the touch-up, which size clock drivers on the extracted wires.
 
+After the post-route repair and its route (``eco.odb`` with ``eco_after.spef``, the same probe and check), the trunk
+read ``clkbuf_0_clk_port_root/A`` 31.0 ps, ``clkbuf_trunk_1_2/A`` 30.4 ps and no trunk or chain pin more, and the check
+read 6 of 7,673 clock pins over 60 ps: the four inputs of the lanes' feed buffers, ``clkbuf_feed_0/A`` to
+``clkbuf_feed_3/A`` at 61.9 to 62.2 ps (driven by the BUFx24 ``clkbuf_blocks``, the largest of its family),
+``wire16717/A`` 60.3 ps and ``clkbuf_leaf_43_clk_port_root_regs/A`` 60.1 ps.
+The touch-up rounds that follow size clock drivers on these wires and give far clock pins a buffer of their own; the
+first round was running when these records were landed.
+
 Split buffers on clock paths: ``slewbuf_split_7020060/Y``
 ----------------------------------------------------------
 
@@ -121,5 +129,6 @@ State
 -----
 
 Both pins stay open: no top with these changes has finished its layout, and neither sign-off row is measured.
-On the routed top of the present flow, before its post-route repair, the root's input reads 36.0 ps and no trunk pin
-more; the split buffers come from the touch-up, which that top had not reached when these records were landed.
+On the routed top of the present flow the root's input reads 36.0 ps before its post-route repair and 31.0 ps after
+it, and no trunk pin more; after the repair, the lanes' feed buffers' inputs read up to 62.2 ps, over the limit.
+The split buffers come from the touch-up, whose first round on that top was running when these records were landed.

@@ -27,7 +27,7 @@ The last finished layout of each level and stepping:
 | top, A | build of `ba8be2d` | before the three mends | SIGNOFF FAIL, 28 passed, `electrical` failed on 20 pins |
 | top, B | none finished | | |
 
-The top of the present RTL has not finished a layout. The clean build of `1554d54`, brought to `2808442` and rebuilt from the top's tree stage with the present clock trunk, routed the top with 0 violations after 27 detailed-route passes (global route setup +14.0 ps, hold +6.7 ps, no overflow), and its post-route repair was running when the records were landed (`runs/signoff-clean-build.rst`, its last section). Its stepping B of the lane was stopped in its ECO's split step, which at its present pace would take over ten hours. No figure of those unfinished runs is counted as met below.
+The top of the present RTL has not finished a layout. The clean build of `1554d54`, brought to `2808442` and rebuilt from the top's tree stage with the present clock trunk, routed the top with 0 violations after 27 detailed-route passes (global route setup +14.0 ps, hold +6.7 ps, no overflow) and through its post-route repair (0 violations after 39 passes; setup -38.4 ps, hold +2.5 ps), and its first touch-up round was running when the records were landed (`runs/signoff-clean-build.rst`, its last section). Its stepping B of the lane was stopped in its ECO's split step, which at its present pace would take over ten hours. No figure of those unfinished runs is counted as met below.
 
 The planned size is 76,000 cells a lane at P = 8, three times the specification's estimate of 25,000 a lane (114,000 in all), since a PE synthesizes to about 4,500 cells; the size check allows 152,000.
 The lane's core is sized from 52% of its final cell and memory areas, and the top's column from 54% of its own.
@@ -38,7 +38,7 @@ In the table, a figure of the present RTL names its build; the top has no finish
 |---|---|---|---|---|
 | sign-off, lane | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; `rtl` open on its `tool:` row (16 random-run differences, all in cycle 1, on PE 0's last emission stage; `make rtlsim` stands in and passes). On the same lane of `0422c4d` one full run took the check's second reading of the RTL and passed, and the check alone failed | clean build of `007cb39` (`make signoff`); clean build of `0422c4d` | open (tool row) |
 | sign-off, top | SIGNOFF PASS | no finished layout of the present RTL; earlier RTL: SIGNOFF FAIL, 28 passed, `electrical` failed on 20 pins up to 157.5 ps | build of `ba8be2d` | open |
-| clock transition, every clock-net pin (own check at SS) | at most 60 ps | lane 0 of 15,171 over (worst 55.5 ps); top: present RTL and flow, routed but before its post-route repair (unfinished), 2 of 7,673 over, both on the lanes' feed (`clkbuf_feed_1/A` 63.3 ps, `clkbuf_feed_3/A` 62.9 ps), the tree's root input 36.0 ps; earlier RTL 0 of 7,603 over (worst 59.1 ps) | clean build of `1554d54` (lane, `check_targets.py`); the same build at `2808442` (top, `check_targets.py --odb routed.odb --spef eco_before.spef`); build of `ba8be2d` | met at the lane; open at the top |
+| clock transition, every clock-net pin (own check at SS) | at most 60 ps | lane 0 of 15,171 over (worst 55.5 ps); top: present RTL and flow after its post-route repair (unfinished layout), 6 of 7,673 over, worst the lanes' feed buffers' inputs at up to 62.2 ps (`clkbuf_feed_1/A`), the tree's root input 31.0 ps; earlier RTL 0 of 7,603 over (worst 59.1 ps) | clean build of `1554d54` (lane, `check_targets.py`); the same build at `2808442` (top, `check_targets.py --odb eco.odb --spef eco_after.spef`); build of `ba8be2d` | met at the lane; open at the top |
 | clock transition at the sinks (sign-off, TT) | at most 60 ps | lane: sign-off `electrical` passed (figure `clock_slew_ps` 42.8 ps) | clean build of `007cb39` | met at the lane; open at the top |
 | four-state reset simulation | no unknown control output; port controls low from the reset's third edge | pass | `tests/fourstate` at `3d31973` (present RTL) and in the CI run of `1fde659` | met |
 | bench, bit-exact against the model | 12 runs pass | 12 of 12 pass (15 items) at the lane and at the top, RTL | CI run of `1fde659` (`make check`, 6 threads) | met on RTL; netlists open |
@@ -69,7 +69,7 @@ In the table, a figure of the present RTL names its build; the top has no finish
 Open items:
 
 - The top of the present RTL past detailed routing (post-route repair, touch-up, GDS, sign-off, scan, flat timing, targets, its `runs/signoff.csv` row) and its stepping B; stepping B of the lane by one make command (its last finished layout ran its last stages by hand); then `make handoff` and the views' accuracy.
-- `pdd_top:electrical:slew/func/SS` and `pdd_top:electrical:slew/shift/SS`: a run of `161c4db` from a clean checkout read two clock-path pins of the routed top over the constraints' 60 ps at SS in both modes, `clkbuf_0_clk_port_root/A` 78.51 ps and `slewbuf_split_7020060/Y` 70.82 ps, which the sign-off command did not show. Causes and changes are in `runs/clock-path-transitions.rst`: the clock trunk from the port to the tree's root is now buffered in branches of evenly spaced buffers, and the touch-up finds a clock path by the timer and sizes a buffer that it puts there to the clock limit. On the routed top of the present flow, before its post-route repair, the root's input reads 36.0 ps and no trunk pin more; the touch-up change has run on no routed top. Both stay open until a routed top of the present flow is measured after its last stage.
+- `pdd_top:electrical:slew/func/SS` and `pdd_top:electrical:slew/shift/SS`: a run of `161c4db` from a clean checkout read two clock-path pins of the routed top over the constraints' 60 ps at SS in both modes, `clkbuf_0_clk_port_root/A` 78.51 ps and `slewbuf_split_7020060/Y` 70.82 ps, which the sign-off command did not show. Causes and changes are in `runs/clock-path-transitions.rst`: the clock trunk from the port to the tree's root is now buffered in branches of evenly spaced buffers, and the touch-up finds a clock path by the timer and sizes a buffer that it puts there to the clock limit. On the routed top of the present flow the root's input reads 36.0 ps before its post-route repair and 31.0 ps after it, and no trunk pin more, while the inputs of the lanes' feed buffers, which the trunk does not touch, read up to 62.2 ps after it; the touch-up, which sizes clock drivers and puts in the split buffers, had not finished its first round on that top. Both stay open until a routed top of the present flow is measured after its last stage.
 - Stepping B's ECO: its first sizing gives back every size (1,296 drivers, WNS 3.1 to 2.2 ps against its guard), and its split step then times the whole design once for each of the lane's 1,394 slow data nets, about two nets a minute, so that the lane's stepping B cannot finish in a session (`runs/signoff-clean-build.rst`, last section).
 - The lane's `rtl` check: its random runs fail under a `tool:` row, and `make rtlsim` stands in (start states other than all zero are not covered). Which reading of the RTL the check takes differs from run to run on the same netlist, and why is not known.
 - The top's detailed routes spend most of their passes on one or two violations in the column's south half, where the logic sits at two to ten times the pin density of the north half (`runs/signoff-clean-build.rst`, last section); a lower placement density was not tried. The post-route repair routes the nets at a violation left after 50 passes in a fresh session; that path has run once.
