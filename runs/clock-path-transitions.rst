@@ -103,8 +103,9 @@ read ``clkbuf_0_clk_port_root/A`` 31.0 ps, ``clkbuf_trunk_1_2/A`` 30.4 ps and no
 read 6 of 7,673 clock pins over 60 ps: the four inputs of the lanes' feed buffers, ``clkbuf_feed_0/A`` to
 ``clkbuf_feed_3/A`` at 61.9 to 62.2 ps (driven by the BUFx24 ``clkbuf_blocks``, the largest of its family),
 ``wire16717/A`` 60.3 ps and ``clkbuf_leaf_43_clk_port_root_regs/A`` 60.1 ps.
-The touch-up rounds that follow size clock drivers on these wires and give far clock pins a buffer of their own; the
-first round was running when these records were landed.
+The first touch-up round on these wires (log read at 20:17, while it routed its changes) sized nine data drivers in
+its transition step, added no clock buffer, and split 61 data nets; ``clkbuf_blocks``, whose loads read up to 62.2 ps,
+was not among the nets that its transition step listed over the limit, and why it was left out was not read.
 
 Split buffers on clock paths: ``slewbuf_split_7020060/Y``
 ----------------------------------------------------------
@@ -131,4 +132,5 @@ State
 Both pins stay open: no top with these changes has finished its layout, and neither sign-off row is measured.
 On the routed top of the present flow the root's input reads 36.0 ps before its post-route repair and 31.0 ps after
 it, and no trunk pin more; after the repair, the lanes' feed buffers' inputs read up to 62.2 ps, over the limit.
-The split buffers come from the touch-up, whose first round on that top was running when these records were landed.
+The split buffers come from the touch-up, whose first round on that top had not finished its route when these
+records were landed; that round left the lanes' feed as it was.

@@ -27,7 +27,7 @@ The last finished layout of each level and stepping:
 | top, A | build of `ba8be2d` | before the three mends | SIGNOFF FAIL, 28 passed, `electrical` failed on 20 pins |
 | top, B | none finished | | |
 
-The top of the present RTL has not finished a layout. The clean build of `1554d54`, brought to `2808442` and rebuilt from the top's tree stage with the present clock trunk, routed the top with 0 violations after 27 detailed-route passes (global route setup +14.0 ps, hold +6.7 ps, no overflow) and through its post-route repair (0 violations after 39 passes; setup -38.4 ps, hold +2.5 ps), and its first touch-up round was running when the records were landed (`runs/signoff-clean-build.rst`, its last section). Its stepping B of the lane was stopped in its ECO's split step, which at its present pace would take over ten hours. No figure of those unfinished runs is counted as met below.
+The top of the present RTL has not finished a layout. The clean build of `1554d54`, brought to `2808442` and rebuilt from the top's tree stage with the present clock trunk, routed the top with 0 violations after 27 detailed-route passes (global route setup +14.0 ps, hold +6.7 ps, no overflow) and through its post-route repair (0 violations after 39 passes; setup -38.4 ps, hold +2.5 ps), and its first touch-up round was routing its changes when the records were landed (`runs/signoff-clean-build.rst`, its last section). Its stepping B of the lane was stopped in its ECO's split step, which at its present pace would take over ten hours. No figure of those unfinished runs is counted as met below.
 
 The planned size is 76,000 cells a lane at P = 8, three times the specification's estimate of 25,000 a lane (114,000 in all), since a PE synthesizes to about 4,500 cells; the size check allows 152,000.
 The lane's core is sized from 52% of its final cell and memory areas, and the top's column from 54% of its own.
@@ -69,7 +69,7 @@ In the table, a figure of the present RTL names its build; the top has no finish
 Open items:
 
 - The top of the present RTL past detailed routing (post-route repair, touch-up, GDS, sign-off, scan, flat timing, targets, its `runs/signoff.csv` row) and its stepping B; stepping B of the lane by one make command (its last finished layout ran its last stages by hand); then `make handoff` and the views' accuracy.
-- `pdd_top:electrical:slew/func/SS` and `pdd_top:electrical:slew/shift/SS`: a run of `161c4db` from a clean checkout read two clock-path pins of the routed top over the constraints' 60 ps at SS in both modes, `clkbuf_0_clk_port_root/A` 78.51 ps and `slewbuf_split_7020060/Y` 70.82 ps, which the sign-off command did not show. Causes and changes are in `runs/clock-path-transitions.rst`: the clock trunk from the port to the tree's root is now buffered in branches of evenly spaced buffers, and the touch-up finds a clock path by the timer and sizes a buffer that it puts there to the clock limit. On the routed top of the present flow the root's input reads 36.0 ps before its post-route repair and 31.0 ps after it, and no trunk pin more, while the inputs of the lanes' feed buffers, which the trunk does not touch, read up to 62.2 ps after it; the touch-up, which sizes clock drivers and puts in the split buffers, had not finished its first round on that top. Both stay open until a routed top of the present flow is measured after its last stage.
+- `pdd_top:electrical:slew/func/SS` and `pdd_top:electrical:slew/shift/SS`: a run of `161c4db` from a clean checkout read two clock-path pins of the routed top over the constraints' 60 ps at SS in both modes, `clkbuf_0_clk_port_root/A` 78.51 ps and `slewbuf_split_7020060/Y` 70.82 ps, which the sign-off command did not show. Causes and changes are in `runs/clock-path-transitions.rst`: the clock trunk from the port to the tree's root is now buffered in branches of evenly spaced buffers, and the touch-up finds a clock path by the timer and sizes a buffer that it puts there to the clock limit. On the routed top of the present flow the root's input reads 36.0 ps before its post-route repair and 31.0 ps after it, and no trunk pin more, while the inputs of the lanes' feed buffers, which the trunk does not touch, read up to 62.2 ps after it; the touch-up, which sizes drivers over their limits and puts in the split buffers, had not finished its first round on that top, whose transition step did not list the feed's driver among the nets over the limit (why is not read). Both stay open until a routed top of the present flow is measured after its last stage.
 - Stepping B's ECO: its first sizing gives back every size (1,296 drivers, WNS 3.1 to 2.2 ps against its guard), and its split step then times the whole design once for each of the lane's 1,394 slow data nets, about two nets a minute, so that the lane's stepping B cannot finish in a session (`runs/signoff-clean-build.rst`, last section).
 - The lane's `rtl` check: its random runs fail under a `tool:` row, and `make rtlsim` stands in (start states other than all zero are not covered). Which reading of the RTL the check takes differs from run to run on the same netlist, and why is not known.
 - The top's detailed routes spend most of their passes on one or two violations in the column's south half, where the logic sits at two to ten times the pin density of the north half (`runs/signoff-clean-build.rst`, last section); a lower placement density was not tried. The post-route repair routes the nets at a violation left after 50 passes in a fresh session; that path has run once.
