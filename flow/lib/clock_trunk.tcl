@@ -1,4 +1,4 @@
-# Clock trunk of a level with hardened blocks (sourced by cts.tcl)
+# Clock trunk and block feeds of a level with hardened blocks (sourced by cts.tcl)
 
 # Time the whole design on placement estimates after netlist edits
 # After buffers are added by odb, an update of the timing reads some of their pins' slews from before the edit: the
@@ -145,4 +145,73 @@ proc buffer_clock_trunk {net skip aim_ps buffer_cell limit group_um} {
   }
   global_connect
   return $head
+}
+
+# Worst slew at SS among the pins of nets, on the last timing (ps); returns the slew and the pin's name
+proc worst_net_slew {nets} {
+  set worst_slew 0.0
+  set worst_pin ""
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set slew [get_property [get_pins $name] slew_max]
+      if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin $name
+      }
+    }
+  }
+  return [list $worst_slew $worst_pin]
+}
+
+# Space the blocks' feed buffers between the column buffer and the blocks' buffers
+# The column buffer drives one feed buffer for each block, and each feed buffer the buffer beside its block's clock
+# pin. Halfway along, the column net spans four times half the way and the feed nets once half of it each, so the
+# column net's far pins are the slow ones: the routed top of the clean build of 1554d54 read its feed inputs at 61.9 to
+# 62.2 ps at SS, the only clock pins of the lanes' feed over the 60 ps limit. The feed buffers start halfway and move
+# towards the column buffer a step at a time, until the column net's pins read within the aim at SS on placement
+# estimates, while the feed nets' pins stay within it. Returns the share of the way at which they stand.
+proc space_block_feeds {column_buffer aim_ps step lowest} {
+  set column_net [[$column_buffer findITerm Y] getNet]
+  lassign [$column_buffer getLocation] cx cy
+  set feeds {}
+  foreach iterm [$column_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set feed [$iterm getInst]
+    set feed_net [[$feed findITerm Y] getNet]
+    set target ""
+    foreach load [$feed_net getITerms] {
+      if {[$load isInputSignal]} {
+        set target [$load getInst]
+      }
+    }
+    lassign [$target getLocation] tx ty
+    lappend feeds [list $feed $feed_net $tx $ty]
+  }
+  set share 0.5
+  set kept ""
+  while 1 {
+    foreach entry $feeds {
+      lassign $entry feed feed_net tx ty
+      $feed setLocation [expr {round($cx + $share * ($tx - $cx))}] [expr {round($cy + $share * ($ty - $cy))}]
+    }
+    time_placed_clock
+    lassign [worst_net_slew [list $column_net]] column_slew column_pin
+    lassign [worst_net_slew [lmap entry $feeds {lindex $entry 1}]] feed_slew feed_pin
+    puts [format "Block feeds at %.2f of the way: column net %.1f ps at %s, feed nets %.1f ps at %s" $share \
+      $column_slew $column_pin $feed_slew $feed_pin]
+    if {$feed_slew > $aim_ps && $kept ne ""} {
+      set share $kept
+      foreach entry $feeds {
+        lassign $entry feed feed_net tx ty
+        $feed setLocation [expr {round($cx + $share * ($tx - $cx))}] [expr {round($cy + $share * ($ty - $cy))}]
+      }
+      puts [format "Block feeds back at %.2f of the way, where the feed nets read within %.1f ps" $share $aim_ps]
+      break
+    }
+    if {$column_slew <= $aim_ps || $share - $step < $lowest - 1e-9} break
+    set kept $share
+    set share [expr {$share - $step}]
+  }
+  return $share
 }

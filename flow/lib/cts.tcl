@@ -335,6 +335,8 @@ if {[llength $block_pins]} {
   $lane_feed setLocation [expr {($rx + $cx) / 2}] [expr {($ry + $cy) / 2}]
   $lane_feed setPlacementStatus PLACED
   global_connect
+  source $flow_dir/lib/clock_trunk.tcl
+  space_block_feeds $column_buffer $cts_feed_slew_aim_ps $cts_feed_step $cts_feed_lowest
 }
 detailed_placement
 
@@ -515,7 +517,6 @@ if {[llength $block_pins]} {
     }
   }
   set block_clock [get_pins [lmap pin $block_pins {concat [[$pin getInst] getName]/[[$pin getMTerm] getName]}]]
-  source $flow_dir/lib/clock_trunk.tcl
   set head [buffer_clock_trunk $root_net [list $lane_feed] $cts_trunk_slew_aim_ps $cts_port_buffer $cts_trunk_limit \
     $cts_trunk_group_um]
   # The chain goes in front of the trunk's head, which drives the trunk's branches as the trunk left them

@@ -26,6 +26,12 @@ set cts_block_buffer BUFx16f_ASAP7_75t_R
 # The column buffer drives the four feed buffers over about 120 um of wire: with a BUFx16f, their inputs read up to
 # 63.7 ps at SS on 8fa718b's routed top, and up to 75.8 ps at global route in a trial of the sized-up tree.
 set cts_column_buffer BUFx24_ASAP7_75t_R
+# The feed buffers between it and the block buffers move from halfway towards it, by this share of the way down to the
+# lowest, until its net's pins read within the aim at SS on placement estimates (ps); the trunk's aim, for the same
+# wires.
+set cts_feed_slew_aim_ps 35
+set cts_feed_step 0.05
+set cts_feed_lowest 0.2
 set cts_chain_buffer BUFx8_ASAP7_75t_R
 # The trunk's branches from the port's buffer to the tree take buffers until their pins read this at SS on placement
 # estimates (ps): 25 ps inside the 60 ps clock limit, since routed long column nets read up to 24 ps more than this
