@@ -189,17 +189,39 @@ proc size_for {name factor} {
   return [expr {[lindex $largest 0] > $drive ? [lindex $largest 1] : ""}]
 }
 
-# Take back the sizes on paths that lost setup
-# A size costs setup through the larger input load that it puts on its own driver, so each failing path gives back
-# every resized cell on its nets.
+# Give back changes on paths that lost setup
+# A change costs setup on its own nets, and a resized register also through its clock pin, whose load moves the
+# arrivals of every register on the same clock net. So each failing path gives back the changes on its nets and on the
+# clock nets of its launching and capturing registers.
+proc clock_net_of {cell} {
+  foreach iterm [[sta::sta_to_db_inst $cell] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal] && [$net getSigType] eq "CLOCK"} {
+      return [get_nets -quiet [$net getName]]
+    }
+  }
+  return ""
+}
 proc cells_on_failing_paths {floor candidates} {
   set found [dict create]
   foreach end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $floor] {
+    set nets {}
     foreach point [get_property $end points] {
       set pin [get_property $point pin]
       if {[get_property $pin is_port]} continue
       set net [get_nets -quiet -of_objects $pin]
-      if {$net eq ""} continue
+      if {$net ne ""} {
+        lappend nets $net
+      }
+    }
+    foreach pin [list [get_property $end startpoint] [get_property $end endpoint]] {
+      if {[get_property $pin is_port]} continue
+      set net [clock_net_of [get_cells -of_objects $pin]]
+      if {$net ne ""} {
+        lappend nets $net
+      }
+    }
+    foreach net $nets {
       foreach other [get_pins -of_objects $net] {
         set name [get_full_name [get_cells -of_objects $other]]
         if {[dict exists $candidates $name]} {
@@ -211,7 +233,34 @@ proc cells_on_failing_paths {floor candidates} {
   return [dict keys $found]
 }
 
-# Size up in up to three passes, then give back sizes until setup holds, every size after four rounds
+# Give back changes until setup holds against the figures before them
+# changes holds each changed cell's name; undo is a command that takes a name back. Each round gives back the changes
+# on the paths under the floor, and the last round every change left. Returns the changes kept.
+proc give_back_failing {label changes undo wns_before tns_before} {
+  global eco_b_setup_guard_ps eco_b_give_back_rounds
+  set floor [expr {max(min($wns_before, $eco_b_setup_guard_ps) - 0.5, min($wns_before, 0.0))}]
+  for {set round 1} {$round <= $eco_b_give_back_rounds && [dict size $changes] && ![setup_kept $wns_before $tns_before]} \
+    {incr round} {
+    set back [cells_on_failing_paths $floor $changes]
+    set all [expr {$round == $eco_b_give_back_rounds || ![llength $back]}]
+    if {$all} {
+      set back [dict keys $changes]
+    }
+    foreach name $back {
+      {*}$undo $name
+      dict unset changes $name
+    }
+    lassign [setup_figures] wns tns
+    puts [format "ECO B: %s round %d gave back %d%s, WNS %.1f ps, TNS %.1f ps" $label $round [llength $back] \
+      [expr {$all ? " (all left)" : ""}] $wns $tns]
+  }
+  return $changes
+}
+
+# Size up in up to three passes, then give back sizes until setup holds
+proc give_back_size {masters name} {
+  replace_cell [get_cells $name] [dict get $masters $name]
+}
 proc size_slow_drivers {label} {
   global slew_aim eco_b_setup_guard_ps build_dir block
   lassign [setup_figures] wns_before tns_before
@@ -271,20 +320,7 @@ proc size_slow_drivers {label} {
     puts "ECO B: $label sizing pass $pass sized $count drivers"
     if {$count == 0} break
   }
-  set floor [expr {max(min($wns_before, $eco_b_setup_guard_ps) - 0.5, min($wns_before, 0.0))}]
-  for {set round 1} {$round <= 4 && [dict size $sized] && ![setup_kept $wns_before $tns_before]} {incr round} {
-    set back [cells_on_failing_paths $floor $sized]
-    if {$round == 4 || ![llength $back]} {
-      set back [dict keys $sized]
-    }
-    foreach name $back {
-      replace_cell [get_cells $name] [dict get $masters_before $name]
-      dict unset sized $name
-    }
-    lassign [setup_figures] wns tns
-    puts [format "ECO B: %s sizing round %d gave back %d sizes, WNS %.1f ps, TNS %.1f ps" $label $round [llength $back] \
-      $wns $tns]
-  }
+  set sized [give_back_failing "$label sizing" $sized [list give_back_size $masters_before] $wns_before $tns_before]
   set file [open $build_dir/eco_sized_$label.txt w]
   foreach name [lsort [dict keys $sized]] {
     puts $file "$name [dict get $masters_before $name] [[[$block findInst $name] getMaster] getName]"
@@ -315,23 +351,19 @@ proc new_name {prefix} {
 }
 set name_index 0
 set new_cells {}
-set split 0
 set left {}
-# Each split is timed once: a kept split's figures are the next one's starting figures, and a split taken back leaves
-# those it started from.
-lassign [setup_figures] wns tns
-dict for {name entries} [slow_pins] {
+# Split one net: returns the new buffer's name, or nothing where no load pin is over the aim
+proc split_net {name} {
+  global slew_aim eco_b_split_buffer
   set net [get_nets $name]
   set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
   if {[llength $driver] != 1} {
-    lappend left $name
-    continue
+    return ""
   }
   set pins [get_pins -of_objects $net -filter "direction==input"]
   set pins [lmap pin $pins {expr {[get_property $pin slew_max] > $slew_aim ? $pin : [continue]}}]
   if {![llength $pins]} {
-    lappend left $name
-    continue
+    return ""
   }
   lassign [pin_location $driver] driver_x driver_y
   set x 0.0
@@ -342,20 +374,39 @@ dict for {name entries} [slow_pins] {
     set y [expr {$y + $pin_y / [llength $pins]}]
   }
   # Name the new buffer and net, since insert_buffer crashed while it made a name of its own
+  set buffer [new_name split_buffer]
   insert_buffer -buffer_cell $eco_b_split_buffer -net $net -load_pins $pins \
     -location [list [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]] \
-    -buffer_name [new_name split_buffer] -net_name [new_name split_net]
-  lassign [setup_figures] wns_split tns_split
-  if {[setup_within $wns $tns $wns_split $tns_split]} {
-    set wns $wns_split
-    set tns $tns_split
-    incr split
-    lappend new_cells [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] \
-      -filter "direction==output"]]]
-  } else {
-    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction==output"]]
-    remove_buffers [get_full_name $buffer]
-    lappend left $name
+    -buffer_name $buffer -net_name [new_name split_net]
+  return $buffer
+}
+proc remove_split {name} {
+  remove_buffers $name
+}
+# The nets are split a batch at a time and each batch is timed as a whole: the splits on paths that lost setup are
+# given back as the sizes above are. Timed one split at a time, the lane's 1,394 nets took over ten hours.
+set batches 0
+set split 0
+set slow_nets [dict keys [slow_pins]]
+for {set first 0} {$first < [llength $slow_nets]} {incr first $eco_b_split_batch} {
+  lassign [setup_figures] wns tns
+  set splits [dict create]
+  foreach name [lrange $slow_nets $first [expr {$first + $eco_b_split_batch - 1}]] {
+    set buffer [split_net $name]
+    if {$buffer eq ""} {
+      lappend left $name
+    } else {
+      dict set splits $buffer $name
+    }
+  }
+  set kept [give_back_failing "split batch [incr batches]" $splits remove_split $wns $tns]
+  dict for {buffer name} $splits {
+    if {[dict exists $kept $buffer]} {
+      lappend new_cells $buffer
+      incr split
+    } else {
+      lappend left $name
+    }
   }
 }
 puts "ECO B: $split slow nets split, [llength $left] left: [lrange $left 0 19]"

@@ -15,6 +15,10 @@ set eco_b_setup_guard_ps 3
 # At 10%, the lane's routed trial went from 11 data nets over 80 ps on placement estimates to 90 once extracted.
 set eco_b_slew_margin 20
 set eco_b_split_buffer BUFx4_ASAP7_75t_R
+# Nets split at a time, each batch timed as a whole
+set eco_b_split_batch 100
+# Rounds of giving back sizes or splits on the paths that lost setup, the last giving back every change left
+set eco_b_give_back_rounds 8
 # The B touch-up splits, net by net, the data nets whose pins stay over this transition on the routed wires (ps)
 set eco_b_split_slew_ps 76
 # The top's splits keep its whole setup guard, which covers the lanes' views' optimism on paths into a lane (ps)
