@@ -165,15 +165,32 @@ proc worst_net_slew {nets} {
 }
 
 # Space the blocks' feed buffers between the column buffer and the blocks' buffers
-# The column buffer drives one feed buffer for each block, and each feed buffer the buffer beside its block's clock
-# pin. Halfway along, the column net spans four times half the way and the feed nets once half of it each, so the
-# column net's far pins are the slow ones: the routed top of the clean build of 1554d54 read its feed inputs at 61.9 to
-# 62.2 ps at SS, the only clock pins of the lanes' feed over the 60 ps limit. The feed buffers start halfway and move
-# towards the column buffer a step at a time, until the column net's pins read within the aim at SS on placement
-# estimates, while the feed nets' pins stay within it. Returns the share of the way at which they stand.
+# The column buffer, at the centre of the blocks' buffers, drives one feed buffer for each block, and each feed
+# buffer the buffer beside its block's clock pin. Halfway along the straight line to each block's buffer, the column
+# net spans four such half-ways: the routed top of the clean build of 1554d54 read its pins, the feed buffers' inputs,
+# at 61.9 to 62.2 ps at SS, over the 60 ps clock limit, where the feed nets stayed within it. Each feed buffer now
+# stands on the column buffer's line along the longer side of the way to its block's buffer, so that the feed buffers
+# of blocks on one side of it stand together and the column net spans only their sides' ways, and the rest of each
+# way belongs to its own feed net. The feed buffers stand at shares of that way from half down to the lowest, a step
+# at a time, timed in full on placement estimates after each, until the column net and the feed nets read within the
+# aim at SS; where no share meets it, they stand where the slower of the two reads least. Returns the share.
+proc place_block_feeds {feeds share} {
+  global feed_column_x feed_column_y
+  foreach entry $feeds {
+    lassign $entry feed feed_net tx ty
+    set dx [expr {$tx - $feed_column_x}]
+    set dy [expr {$ty - $feed_column_y}]
+    if {abs($dy) >= abs($dx)} {
+      $feed setLocation $feed_column_x [expr {round($feed_column_y + $share * $dy)}]
+    } else {
+      $feed setLocation [expr {round($feed_column_x + $share * $dx)}] $feed_column_y
+    }
+  }
+}
 proc space_block_feeds {column_buffer aim_ps step lowest} {
+  global feed_column_x feed_column_y
   set column_net [[$column_buffer findITerm Y] getNet]
-  lassign [$column_buffer getLocation] cx cy
+  lassign [$column_buffer getLocation] feed_column_x feed_column_y
   set feeds {}
   foreach iterm [$column_net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -188,30 +205,26 @@ proc space_block_feeds {column_buffer aim_ps step lowest} {
     lassign [$target getLocation] tx ty
     lappend feeds [list $feed $feed_net $tx $ty]
   }
-  set share 0.5
-  set kept ""
-  while 1 {
-    foreach entry $feeds {
-      lassign $entry feed feed_net tx ty
-      $feed setLocation [expr {round($cx + $share * ($tx - $cx))}] [expr {round($cy + $share * ($ty - $cy))}]
-    }
+  set best_share ""
+  set best_slew 0.0
+  for {set share 0.5} {$share >= $lowest - 1e-9} {set share [expr {$share - $step}]} {
+    place_block_feeds $feeds $share
     time_placed_clock
     lassign [worst_net_slew [list $column_net]] column_slew column_pin
     lassign [worst_net_slew [lmap entry $feeds {lindex $entry 1}]] feed_slew feed_pin
     puts [format "Block feeds at %.2f of the way: column net %.1f ps at %s, feed nets %.1f ps at %s" $share \
       $column_slew $column_pin $feed_slew $feed_pin]
-    if {$feed_slew > $aim_ps && $kept ne ""} {
-      set share $kept
-      foreach entry $feeds {
-        lassign $entry feed feed_net tx ty
-        $feed setLocation [expr {round($cx + $share * ($tx - $cx))}] [expr {round($cy + $share * ($ty - $cy))}]
-      }
-      puts [format "Block feeds back at %.2f of the way, where the feed nets read within %.1f ps" $share $aim_ps]
-      break
-    }
-    if {$column_slew <= $aim_ps || $share - $step < $lowest - 1e-9} break
-    set kept $share
-    set share [expr {$share - $step}]
+    set slew [expr {max($column_slew, $feed_slew)}]
+    # The column net speeds up and the feed nets slow down as the share falls, so the slower of the two reads least
+    # where they cross.
+    if {$best_share ne "" && $slew > $best_slew} break
+    set best_share $share
+    set best_slew $slew
+    if {$slew <= $aim_ps} break
   }
-  return $share
+  if {$best_share != $share} {
+    place_block_feeds $feeds $best_share
+    puts [format "Block feeds back at %.2f of the way, where the slower net read %.1f ps" $best_share $best_slew]
+  }
+  return $best_share
 }

@@ -26,10 +26,11 @@ set cts_block_buffer BUFx16f_ASAP7_75t_R
 # The column buffer drives the four feed buffers over about 120 um of wire: with a BUFx16f, their inputs read up to
 # 63.7 ps at SS on 8fa718b's routed top, and up to 75.8 ps at global route in a trial of the sized-up tree.
 set cts_column_buffer BUFx24_ASAP7_75t_R
-# The feed buffers between it and the block buffers move from halfway towards it, by this share of the way down to the
-# lowest, until its net's pins read within the aim at SS on placement estimates (ps); the trunk's aim, for the same
-# wires.
-set cts_feed_slew_aim_ps 35
+# The feed buffers between it and the block buffers stand on its line, at shares of the way from half down to the
+# lowest, until its net and theirs read within the aim at SS on placement estimates (ps). The tree's aim applies: the
+# column net of the clean build of 1554d54 read 62 ps on its routed wires, and the same wires 69.0 ps on a placed top's
+# estimates.
+set cts_feed_slew_aim_ps 45
 set cts_feed_step 0.05
 set cts_feed_lowest 0.2
 set cts_chain_buffer BUFx8_ASAP7_75t_R
