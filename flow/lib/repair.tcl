@@ -5,6 +5,33 @@ proc pins_of {net} {
   return [lsort [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]]
 }
 
+# The clock-path transition limit that a level's constraints set (ps)
+proc clock_path_limit {sdc} {
+  set file [open $sdc]
+  set text [read $file]
+  close $file
+  if {![regexp -line {^\s*set_max_transition\s+-clock_path\s+([0-9.]+)\s} $text -> limit]} {
+    error "$sdc sets no clock-path transition limit"
+  }
+  return $limit
+}
+
+# Pins that the timer traces into the clock network, over a transition limit, with their slews (ps)
+# report_check_types -max_slew lists no pin against set_max_transition -clock_path: on the lane's tree stage of the
+# clean build of 3ea8428, with the clock-path limit set to 30 ps, it listed none of the 2,428 clock-network pins over
+# it.
+proc clock_pins_over {limit_ps} {
+  set over {}
+  foreach pin [get_pins -hierarchical *] {
+    if {![sta::is_clock $pin]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew > $limit_ps} {
+      lappend over [list $pin $slew]
+    }
+  }
+  return $over
+}
+
 # Setup WNS and TNS (ps)
 # Time the whole design first: after cell swaps the incremental figures can be stale (the lane's B swap read WNS
 # -653.5 ps where no path failed, and +3.5 ps once timed again).

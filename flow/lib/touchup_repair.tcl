@@ -8,6 +8,9 @@
 # the transition and clock steps (with cts_sink_cluster_diameter from its clock.tcl), and touchup_split_slew_ps with
 # touchup_split_buffer, which turn on the split step (with touchup_split_clock_slew_ps and touchup_clock_buffer).
 
+# The constraints' clock-path transition limit (ps), which both steppings share
+set touchup_clock_limit_ps [clock_path_limit $flow_dir/$level/func.sdc]
+
 # A closing round mends only failures
 # With TOUCHUP_ONLY_IF_FAILING set, a layout whose last round met setup, hold and the transition and load limits on
 # its own extracted wires is kept as it stands. A round's own changes are timed on estimates until they are routed:
@@ -41,6 +44,10 @@ if {[info exists ::env(TOUCHUP_ONLY_IF_FAILING)] && $::env(TOUCHUP_ONLY_IF_FAILI
     report_check_types -max_slew -max_capacitance -violators
   }
   set limit_misses [regexp -all {VIOLATED} $limits]
+  # The report lists no clock-network pin against the clock-path limit; stepping B's frozen tree is not repaired.
+  if {![info exists ::touchup_keep_clock_tree]} {
+    incr limit_misses [llength [clock_pins_over $touchup_clock_limit_ps]]
+  }
   puts [format "Touch-up: last round's wires read setup %.1f ps, hold %.1f ps, %d transition or load misses" \
     [expr {$setup_ns * 1e3}] [expr {$hold_ns * 1e3}] $limit_misses]
   if {$setup_ns >= 0 && $hold_ns >= 0 && $limit_misses == 0} {
@@ -180,19 +187,32 @@ proc faster_master {master} {
   }
   return $name
 }
-proc size_up_slow_drivers {margin_percent} {
-  with_output_to_variable report {
-    report_check_types -max_slew -violators
+# With kind clock, the nets are those of clock-network pins over the constraints' clock-path limit, which the
+# report that the data nets come from does not list.
+proc size_up_slow_drivers {margin_percent {kind data}} {
+  set violators {}
+  if {$kind eq "clock"} {
+    foreach entry [clock_pins_over $::touchup_clock_limit_ps] {
+      lappend violators [list [lindex $entry 0] $::touchup_clock_limit_ps]
+    }
+  } else {
+    with_output_to_variable report {
+      report_check_types -max_slew -violators
+    }
+    foreach line [split $report \n] {
+      if {![string match "*VIOLATED*" $line]} continue
+      set pin [get_pins -quiet [lindex $line 0]]
+      if {$pin eq ""} continue
+      lappend violators [list $pin [lindex $line 1]]
+    }
   }
   set aims [dict create]
-  foreach line [split $report \n] {
-    if {![string match "*VIOLATED*" $line]} continue
-    set pin [get_pins -quiet [lindex $line 0]]
-    if {$pin eq ""} continue
-    set net [get_nets -of_objects $pin]
+  foreach entry $violators {
+    lassign $entry pin limit
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
     # Stepping B's tree is frozen: its drivers keep their sizes.
     if {[info exists ::touchup_keep_clock_tree] && [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
-    set limit [lindex $line 1]
     set aim [expr {$limit * (1.0 - $margin_percent / 100.0)}]
     if {![dict exists $aims [get_full_name $net]] || $aim < [lindex [dict get $aims [get_full_name $net]] 1]} {
       dict set aims [get_full_name $net] [list $net $aim $limit]
@@ -267,11 +287,16 @@ proc size_up_slow_drivers {margin_percent} {
         [[$inst getMaster] getName] $name $slew_before [net_slew $net]]
     }
   }
-  puts "Touch-up: [dict size $aims] nets over the transition limit, $sized drivers sized up"
+  puts "Touch-up: [dict size $aims] $kind nets over the transition limit, $sized drivers sized up"
 }
 if {[info exists touchup_slew_margin]} {
   gated_step transition {size_up_slow_drivers $touchup_slew_margin} \
     [expr {[info exists ::touchup_gate_each_driver] ? 0.0 : ""}]
+  # Clock nets are sized in a step of their own, since a clock driver's size moves the arrivals of its registers:
+  # taken back, it leaves the data nets' sizes in place.
+  if {![info exists ::touchup_keep_clock_tree]} {
+    gated_step clock_transition {size_up_slow_drivers $touchup_slew_margin clock}
+  }
 }
 
 # Size a new buffer on a clock path to its load
