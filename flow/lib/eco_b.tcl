@@ -85,7 +85,21 @@ proc register_clock_pins {} {
   }
   return $pins
 }
+# The report lists no clock-network pin against the clock-path limit, so clock pins are read from the timer's clock
+# network against the limit that the constraints set.
 proc slow_pins {{kind data}} {
+  global flow_dir level
+  if {$kind eq "clock"} {
+    set nets [dict create]
+    foreach entry [clock_pins_over [clock_path_limit $flow_dir/$level/func.sdc]] {
+      lassign $entry pin slew
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        dict lappend nets [get_full_name $net] [list $pin $slew]
+      }
+    }
+    return $nets
+  }
   with_output_to_variable report {
     report_check_types -max_slew -violators
   }
