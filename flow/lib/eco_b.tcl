@@ -205,16 +205,30 @@ proc size_for {name factor} {
 
 # Give back changes on paths that lost setup
 # A change costs setup on its own nets, and a resized register also through its clock pin, whose load moves the
-# arrivals of every register on the same clock net. So each failing path gives back the changes on its nets and on the
-# clock nets of its launching and capturing registers.
-proc clock_net_of {cell} {
-  foreach iterm [[sta::sta_to_db_inst $cell] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$iterm isInputSignal] && [$net getSigType] eq "CLOCK"} {
-      return [get_nets -quiet [$net getName]]
+# arrivals of every register behind the same clock nets. So each failing path gives back the changes on its nets and
+# on every clock net between the clock port and its launching and capturing registers: on the lane's stepping B of the
+# clean build of 3ea8428, after the first round, the worst path (2.2 ps, where the design read 3.1 ps unsized) had no resized cell on
+# its own nets or on its registers' leaf nets.
+proc clock_path_nets {pin} {
+  set nets {}
+  set cell [get_cells -of_objects $pin]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set input ""
+    foreach candidate [get_pins -quiet -of_objects $cell -filter "direction==input"] {
+      if {[sta::is_clock $candidate]} {
+        set input $candidate
+        break
+      }
     }
+    if {$input eq ""} break
+    set net [get_nets -quiet -of_objects $input]
+    if {$net eq ""} break
+    lappend nets $net
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} break
+    set cell [get_cells -of_objects $driver]
   }
-  return ""
+  return $nets
 }
 proc cells_on_failing_paths {floor candidates} {
   set found [dict create]
@@ -230,14 +244,14 @@ proc cells_on_failing_paths {floor candidates} {
     }
     foreach pin [list [get_property $end startpoint] [get_property $end endpoint]] {
       if {[get_property $pin is_port]} continue
-      set net [clock_net_of [get_cells -of_objects $pin]]
-      if {$net ne ""} {
-        lappend nets $net
-      }
+      lappend nets {*}[clock_path_nets $pin]
     }
+    # Changes are named as the database names them, which keeps the escapes of bus brackets that the timer's names
+    # drop: compared by the timer's names, no register of the lane (u_pe.add_mx_q[3] and the like) was ever found,
+    # and every size on a failing path through one was given back only in the last round, with all the others.
     foreach net $nets {
       foreach other [get_pins -of_objects $net] {
-        set name [get_full_name [get_cells -of_objects $other]]
+        set name [[sta::sta_to_db_inst [get_cells -of_objects $other]] getName]
         if {[dict exists $candidates $name]} {
           dict set found $name 1
         }
@@ -296,7 +310,7 @@ proc size_slow_drivers {label} {
     }
     set registers [dict create]
     foreach cell [all_registers -cells] {
-      dict set registers [get_full_name $cell] 1
+      dict set registers [[sta::sta_to_db_inst $cell] getName] 1
     }
     set count 0
     dict for {name entries} [slow_pins] {
@@ -388,13 +402,19 @@ proc split_net {name} {
     set y [expr {$y + $pin_y / [llength $pins]}]
   }
   # Name the new buffer and net, since insert_buffer crashed while it made a name of its own
-  set buffer [new_name split_buffer]
   insert_buffer -buffer_cell $eco_b_split_buffer -net $net -load_pins $pins \
     -location [list [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]] \
-    -buffer_name $buffer -net_name [new_name split_net]
-  return $buffer
+    -buffer_name [new_name split_buffer] -net_name [new_name split_net]
+  # The buffer is the loads' new driver: with one load pin, insert_buffer ignores the names given (RSZ-0069), and the
+  # lane's first batch then looked for a buffer that did not exist.
+  return [[sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] \
+    -filter "direction==output"]]] getName]
 }
+# remove_buffers with a name that matches nothing strips every buffer, so the name is checked first
 proc remove_split {name} {
+  if {[get_cells -quiet $name] eq ""} {
+    error "split buffer $name not found"
+  }
   remove_buffers $name
 }
 # The nets are split a batch at a time and each batch is timed as a whole: the splits on paths that lost setup are
