@@ -66,25 +66,21 @@ def single_envelope(rng, smallest, largest):
 
 
 def row_flags(result, margin, near):
-    flags = []
-    for i in range(1, result.L + 1):
-        if model.MINF in (result.Bx[i], result.BB[i], result.T):
-            flags.append(0)
-            continue
-        exceeds = result.Bx[i] - result.Bu[i] > margin
-        close = result.Bx[i] + result.BB[i] >= result.T - near
-        flags.append(int(exceeds and close))
-    return flags
+    return [model.flag_row(result.Bx[i], result.Bu[i], result.BB[i], result.T, margin, near)
+            for i in range(1, result.L + 1)]
 
 
 def largest_excess(result, near):
+    # the largest difference between the exact and used begin scores, either way, at a row whose larger
+    # score passes the nearness test
     best = None
     for i in range(1, result.L + 1):
         if model.MINF in (result.Bx[i], result.BB[i], result.T):
             continue
-        if result.Bx[i] + result.BB[i] >= result.T - near:
-            excess = result.Bx[i] - result.Bu[i]
-            best = excess if best is None else max(best, excess)
+        gain = result.Bx[i] - result.Bu[i]
+        larger = max(result.Bx[i], result.Bu[i])
+        if larger + result.BB[i] >= result.T - near:
+            best = abs(gain) if best is None else max(best, abs(gain))
     return best
 
 
@@ -131,7 +127,7 @@ def score(task):
 
 def flagged(entry, margin, near):
     excess = entry["excess"][near]
-    return excess is not None and excess > margin
+    return excess is not None and excess >= margin
 
 
 def differs(entry):

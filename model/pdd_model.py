@@ -61,6 +61,16 @@ def post(f, b, total):
     return clamp(f + b - total)
 
 
+def flag_row(bx, bu, bb, total, margin, near):
+    """Multihit flag of one row, in wide integers with MINF as -32768"""
+    if MINF in (bx, bb, total):
+        return 0
+    floor = total - near
+    gains = bx - bu >= margin and bx + bb >= floor
+    loses = bu - bx >= margin and bu + bb >= floor
+    return int(gains or loses)
+
+
 def oadd(a, p):
     return MINF if a == MINF else a + p
 
@@ -316,9 +326,7 @@ def score_envelope(profile, config, residues, pes=8):
         begin_out[i] = lin(post(bu[i], bb[i], total_score)) >> 6
         end_out[i] = lin(post(e_row[i], be[i], total_score)) >> 6
         if bx[i] != MINF and bb[i] != MINF and total_score != MINF:
-            exceeds = bx[i] - bu[i] > cfg.flag_margin
-            near = bx[i] + bb[i] >= total_score - cfg.flag_near
-            flag_out[i] = int(exceeds and near)
+            flag_out[i] = flag_row(bx[i], bu[i], bb[i], total_score, cfg.flag_margin, cfg.flag_near)
         records[i] = match_out[i] | begin_out[i] << 10 | end_out[i] << 20 | flag_out[i] << 30
 
         # OA end value, once a strip

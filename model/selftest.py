@@ -95,7 +95,9 @@ def literal(profile, cfg, x, pes):
         msum = sum(lin(post(fm[i, k], bm[i, k], score)) for k in range(1, nodes + 1))
         flag = 0
         if bx[i] != MINF and bb[i] != MINF and score != MINF:
-            flag = int(bx[i] - bu[i] > cfg.flag_margin and bx[i] + bb[i] >= score - cfg.flag_near)
+            floor = score - cfg.flag_near
+            flag = int(bx[i] - bu[i] >= cfg.flag_margin and bx[i] + bb[i] >= floor
+                       or bu[i] - bx[i] >= cfg.flag_margin and bu[i] + bb[i] >= floor)
         rows[i] = (msum, min(1023, msum >> 6), lin(post(bu[i], bb[i], score)) >> 6,
                    lin(post(e[i], be[i], score)) >> 6, flag)
 
@@ -456,6 +458,17 @@ def check_flags():
     wide.flag_margin = 64
     check("a margin of 64 leaves envelope 0022 unflagged",
           model.score_envelope(profile, wide, residues).env_flag == 0)
+
+    # tandem repeats whose junction lies across a strip boundary, at the reset flag registers
+    stream, _ = gen_cases.case_flag_junction()
+    for _, ident, residues, profile, cfg in [e for e in model.parse_stream(stream.items) if e[0] == "envelope"]:
+        result = model.score_envelope(profile, cfg, residues)
+        rows = [i for i in range(1, result.L + 1) if result.flag[i]]
+        domains = [d[:2] for d in model.define_domains(result.records, cfg.begin_thr, cfg.end_thr)]
+        expected = gen_cases.FLAG_JUNCTION[ident]
+        check("junction case %04x: T %d, domains %s, flagged rows %s" % (ident, result.T, domains, rows),
+              (result.T, domains) == expected and result.env_flag == 1)
+        results[ident] = result
     return results
 
 

@@ -725,14 +725,22 @@ module pdd_special
   assign post_score = q1_valid ? post(q1_begin_part, q1_bb) : post(q2_end_part, q2_bke);
   assign lin_prob = lin(q2_valid ? q2_begin : q3_end);
 
-  // The flag compares in 19-bit integers with MINF as -32768, as the wide rule asks.
+  // The flag compares in 19-bit integers with MINF as -32768, as the wide rule asks. A row is flagged where the
+  // exact and used begin scores differ by at least the margin, either way, and the larger of them begins a domain
+  // that carries nearly all of the path mass.
   logic signed [18:0] flag_gain;
-  logic signed [18:0] flag_mass;
+  logic signed [18:0] flag_loss;
+  logic signed [18:0] flag_mass_x;
+  logic signed [18:0] flag_mass_u;
   logic signed [18:0] flag_floor;
+  logic signed [18:0] flag_margin;
 
   assign flag_gain = 19'($signed(q1_bx)) - 19'($signed(q1_bu));
-  assign flag_mass = 19'($signed(q1_bx)) + 19'($signed(q1_bb));
+  assign flag_loss = 19'($signed(q1_bu)) - 19'($signed(q1_bx));
+  assign flag_mass_x = 19'($signed(q1_bx)) + 19'($signed(q1_bb));
+  assign flag_mass_u = 19'($signed(q1_bu)) + 19'($signed(q1_bb));
   assign flag_floor = 19'($signed(total_score)) - $signed({3'd0, cfg_flag_near});
+  assign flag_margin = $signed({3'd0, cfg_flag_margin});
 
   always_ff @(posedge clk) begin
     if (q1_valid) begin
@@ -742,7 +750,8 @@ module pdd_special
       q2_end_part <= q1_end_part;
       q2_bke <= q1_bke;
       q2_flag <= q1_bx != MINF && q1_bb != MINF && total_score != MINF
-                 && flag_gain > $signed({3'd0, cfg_flag_margin}) && flag_mass >= flag_floor;
+                 && (flag_gain >= flag_margin && flag_mass_x >= flag_floor
+                     || flag_loss >= flag_margin && flag_mass_u >= flag_floor);
     end
     if (q2_valid) begin
       q3_pe <= q2_pe;
