@@ -126,6 +126,60 @@ checks only that the step runs, since a placed top has no tree.
 At the top the touch-up has not run with this change; the lane's rounds in the clean build of ``1554d54`` ran it and
 added no clock buffer and split no net.
 
+The lanes' feed: ``clkbuf_feed_0/A`` to ``clkbuf_feed_3/A``
+------------------------------------------------------------
+
+The lanes' clock pins stand at the lanes' south-east and south-west corners beside the column: at (285.3, 3.1),
+(285.3, 223.2), (329.1, 3.1) and (329.1, 223.2) um on a placed top.
+The clock stage gives each a block buffer 3 um outside the lane, puts the column buffer ``clkbuf_blocks`` (BUFx24, the
+largest of its family) at their centre, near (307, 113) um, and gave each lane a feed buffer halfway along the
+straight line between the two.
+So the column net ran from the centre to four points about 55 um above and below it, and it was this net's far pins,
+the feed buffers' inputs, that read 61.9 to 62.2 ps on the routed top above, while the feed nets stayed within the
+limit.
+
+Fix (``fe41095``, ``3ea8428``, ``space_block_feeds`` in ``flow/lib/clock_trunk.tcl``): each feed buffer stands on the
+column buffer's line along the longer side of its way, so that the two feed buffers of each side stand together and
+the column net spans two ways, not four; the feed nets take the short step to the side.
+The share of the way at which they stand starts at half and falls by 0.05 down to 0.2, timed in full on placement
+estimates after each step, until both nets read within the tree's aim (45 ps) or the slower of the two stops
+improving; the depth of the lanes' clock is unchanged, and the chain in front of the tree balances its delays as
+before.
+On one placed top (scratch, lanes placed without timing as CI places them; the top's tree stage, which then stopped
+in its hold repair on those untimed lane views, RSZ-0060), transitions at SS on placement estimates
+(``cts.log``):
+
+==========================  ===================================  ===================================
+share of the way            straight line (``fe41095``)            on the column buffer's line (``3ea8428``)
+==========================  ===================================  ===================================
+0.50                        column 69.0 ps, feeds 36.6 ps        column 46.3 ps, feeds 41.6 ps
+0.45                        column 61.1 ps, feeds 40.4 ps        column 42.5 ps, feeds 45.3 ps (kept)
+0.40 to 0.20                not run                              column 38.9 to 26.6 ps, feeds 49.3 to 67.8 ps
+==========================  ===================================  ===================================
+
+The straight-line version stepped back to 0.50 since its aim then was 35 ps, which the feed nets left at 0.45; on
+the routed top above the same column net read 62 ps where this estimate read 69.0 ps.
+
+The touch-up's transition step and the clock-path limit
+-------------------------------------------------------
+
+The touch-up's transition step took its nets from ``report_check_types -max_slew -violators``.
+That report lists no pin against ``set_max_transition -clock_path``: on the lane's tree stage of the clean build of
+``3ea8428``, with the clock-path limit lowered to 30 ps in a probe session (placement estimates, SS and FF loaded),
+it listed none of the 2,428 pins that the timer traces into the clock network over it, and 23 data pins.
+So no clock pin between the clock limit and the data limit was ever sized at either level, and the top's first
+touch-up round at ``2808442`` could not list ``clkbuf_blocks``.
+
+Fix (``5667757``): ``clock_pins_over`` (``flow/lib/repair.tcl``) reads every clock-network pin against the limit that
+the level's ``func.sdc`` sets (``clock_path_limit``, which fails where the constraints set none), and the touch-up
+sizes those nets' drivers to 10% inside it in a gated step of its own (``clock_transition``) after the data nets'; the
+closing round counts those pins as misses.
+Stepping B's frozen tree is left out, and its ECO's reported clock figures now come from the same reading
+(``d9c9989``).
+On the same lane stage with the limit at 45 ps the step found 96 pins on 30 nets, sized 29 drivers (BUFx8 to BUFx12f,
+BUFx12f and BUFx16f to BUFx24, some to the L or SL flavour at BUFx24, ICGs one size up) and left no clock pin over
+it (probe session, 2 threads).
+
 State
 -----
 
