@@ -61,7 +61,6 @@
     "plusargs": [
       "+test=workload",
       "+test=dr1_tandem",
-      "+test=flag_junction",
       "+test=dr2_switch",
       "+test=dr3_reset",
       "+test=dr7_codes",

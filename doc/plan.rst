@@ -167,20 +167,26 @@ For each row i the lane gives four results:
 Multihit flag
 ~~~~~~~~~~~~~
 
-The strip-synchronous rule differs from exact multihit where a domain ends and the next begins inside one strip, which is the usual shape of a tandem repeat with a short linker.
-Row i is flagged when both of these hold:
+The strip-synchronous rule differs from exact multihit around a domain's end.
+Where a domain ends and the next begins inside one strip, which is the usual shape of a tandem repeat with a short linker, the exact begin score exceeds the one that was used.
+Where a domain ends near a strip's last row and the next begins in the following strip, every later row of that strip takes the J of the strip boundary while the exact J falls by ``tJJ`` a row, so the used begin score exceeds the exact one and begin mass moves to the strip's later rows.
+Row i is flagged when either of these holds:
 
-* ``Bx(i-1) - Bu(i-1) > flag_margin``, so the exact begin score exceeds the one that was used
-* ``Bx(i-1) + BB(i-1) >= T - flag_near``, so a domain that begins at row i under exact multihit carries nearly all of the path mass
+* ``Bx(i-1) - Bu(i-1) >= flag_margin`` and ``Bx(i-1) + BB(i-1) >= T - flag_near``
+* ``Bu(i-1) - Bx(i-1) >= flag_margin`` and ``Bu(i-1) + BB(i-1) >= T - flag_near``
 
+The first term of each asks that the exact and used begin scores differ by at least the margin, the second that a domain beginning at row i under the larger of them carries nearly all of the path mass.
 Both are computed exactly in wide integers, MINF counting as -32768.
 A row is never flagged when ``Bx(i-1)``, ``BB(i-1)`` or T is MINF.
-The second condition keeps a long single domain from being flagged: there the exact J is high only because the same domain is still running, and a new domain beginning in its middle would carry little of the mass.
+The nearness term keeps a long single domain from being flagged: there the exact J is high only because the same domain is still running, and a new domain beginning in its middle would carry little of the mass.
 The envelope's flag is the OR of its rows' flags, and it is sent with every domain record so that the host can rescore that envelope in software.
 
 The reset values are 8 for ``flag_margin`` (half a bit) and 64 for ``flag_near``.
 Where a tandem repeat's first copy ends in the first row of a strip, its second copy's exact begin score exceeds the used one by about one matched residue's score, which was 13 or more in the generated cases, and each further row of the strip adds about as much again.
-A single-domain envelope stays at 8 or less in almost every case, so the margin of 8 flags every generated tandem repeat whose records the rule changes and about one single-domain envelope in a thousand (the run records give the counts).
+Where the first copy ends in the strip before the second's, the used score's excess grows by about ``-tJJ`` a row.
+The flag is a test on each row's forward terms, and it does not see every change that the rule makes: a change that builds up over several rows, or that comes from the backward J alone, can move a record with no row over the margin.
+On the generated cases of the run records, the reset values flag every tandem repeat with its junction inside one strip whose records the rule changes, and two to four of every thousand single-domain envelopes.
+With the first copy's end placed from two rows before to seven rows after a strip's last row and the special states drawn at random, they leave about one in a hundred of the tandem repeats whose records the rule changes unflagged, and 1.5% of those with a domain lost, most where the junction lies within three rows of a strip boundary (the run records give the counts).
 
 OA fill
 ~~~~~~~

@@ -247,11 +247,14 @@ def case_dr1_tandem():
 
     # first repeat ends in strip 4, second begins in strip 5
     stream.envelope(0x2004, background(rng, 2) + unit(13, 48) + background(rng, 3) + unit(1, 48) + background(rng, 7))
+
+    # tandem repeats with the junction across a strip boundary, at the reset flag registers
+    add_flag_junction(stream, [96, 96, 96, 96])
     return stream, {}
 
 
 # Tandem repeats whose first copy ends in one strip and whose second begins in the next, at the reset values of the
-# flag and threshold registers. Each is sent after a reset as 13 register writes, a profile and one envelope, alone
+# flag and threshold registers, closing case dr1_tandem. Each is sent after a reset as 13 register writes, a profile and one envelope, alone
 # in its batch. Exact local multihit finds two domains in each, and the strip-synchronous rule loses the second. The
 # fixed-point records hold the one domain named in FLAG_JUNCTION, and the flag has to be set.
 JUNCTION_A_REGISTERS = [0, -56, -17, -11, -1, -82, -2, -14, -192, 8, 64, 512, 512]
@@ -322,19 +325,18 @@ JUNCTION_B_RESIDUES = [15, 13, 2, 16, 13, 18, 3, 9, 12, 12, 8, 14, 14, 16, 5, 9,
 # total score and domains of the fixed-point records, by envelope identifier
 FLAG_JUNCTION = {0x5001: (293, [(1, 14)]), 0x5002: (622, [(11, 23)])}
 
-def case_flag_junction():
-    stream = Stream()
+def add_flag_junction(stream, after):
+    # each case after a reset, once the envelopes before it have had time to finish
     cases = ((0x5001, JUNCTION_A_REGISTERS, JUNCTION_A_PROFILE, JUNCTION_A_RESIDUES),
              (0x5002, JUNCTION_B_REGISTERS, JUNCTION_B_PROFILE, JUNCTION_B_RESIDUES))
-    for n, (ident, registers, rows, residues) in enumerate(cases):
-        if n:
-            stream.idle(batch_cycles([len(cases[n - 1][3])]) + MEASURE_IDLE)
+    for ident, registers, rows, residues in cases:
+        stream.idle(batch_cycles(after) + MEASURE_IDLE)
         stream.reset(8)
         for index, value in enumerate(registers):
             stream.write(index, value)
         stream.profile(model.Profile(rows))
         stream.envelope(ident, residues)
-    return stream, {}
+        after = [len(residues)]
 
 def case_dr2_switch():
     rng = random.Random(103)
@@ -541,7 +543,6 @@ def case_score_limits():
 CASES = {
     "workload": case_workload,
     "dr1_tandem": case_dr1_tandem,
-    "flag_junction": case_flag_junction,
     "dr2_switch": case_dr2_switch,
     "dr3_reset": case_dr3_reset,
     "dr7_codes": case_dr7_codes,

@@ -460,15 +460,12 @@ def check_flags():
           model.score_envelope(profile, wide, residues).env_flag == 0)
 
     # tandem repeats whose junction lies across a strip boundary, at the reset flag registers
-    stream, _ = gen_cases.case_flag_junction()
-    for _, ident, residues, profile, cfg in [e for e in model.parse_stream(stream.items) if e[0] == "envelope"]:
-        result = model.score_envelope(profile, cfg, residues)
+    for ident, expected in gen_cases.FLAG_JUNCTION.items():
+        result = results[ident]
         rows = [i for i in range(1, result.L + 1) if result.flag[i]]
-        domains = [d[:2] for d in model.define_domains(result.records, cfg.begin_thr, cfg.end_thr)]
-        expected = gen_cases.FLAG_JUNCTION[ident]
+        domains = [d[:2] for d in model.define_domains(result.records, 512, 512)]
         check("junction case %04x: T %d, domains %s, flagged rows %s" % (ident, result.T, domains, rows),
               (result.T, domains) == expected and result.env_flag == 1)
-        results[ident] = result
     return results
 
 
