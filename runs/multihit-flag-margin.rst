@@ -1,7 +1,8 @@
 Multihit flag margin
 ====================
 
-The multihit flag of the specification (section Multihit flag) marks a row where the exact begin score ``Bx(i-1)`` exceeds the used one ``Bu(i-1)`` by more than ``flag_margin`` and where a domain beginning there would carry nearly all of the path mass.
+At the time of these runs, the multihit flag of the specification (section Multihit flag) marked a row where the exact begin score ``Bx(i-1)`` exceeds the used one ``Bu(i-1)`` by more than ``flag_margin`` and where a domain beginning there would carry nearly all of the path mass.
+The rule has since become two-sided, with the margin as the least difference (run record Multihit flag at a strip boundary), and the figures of that record replace the single-domain counts below.
 At the reset margin of 64 (4 bits), tandem repeats whose junction falls inside one strip often went unflagged, and some of them lost a domain that exact multihit finds.
 The example of an 8-node profile with copies at residues 2 to 9 and 10 to 17 gives T = 108 and one domain 2 to 17 in fixed point, against two domains under exact multihit, and its largest excess is 21 (row 10).
 
