@@ -47,9 +47,10 @@ set ::clock_tree_built 1
 read_checked_sdc $flow_dir/$level/$swap_sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+# Cells are named as the database names them, which keeps the escapes of bus brackets that the timer's names drop
 set registers [dict create]
 foreach cell [all_registers -cells] {
-  dict set registers [get_full_name $cell] 1
+  dict set registers [[sta::sta_to_db_inst $cell] getName] 1
 }
 
 # Figures (ps)
@@ -196,7 +197,7 @@ proc failing_paths {aim_ps} {
       set pin [get_property $point pin]
       if {[get_property $pin is_port]} continue
       if {[get_property $pin direction] ne "output"} continue
-      lappend cells [get_full_name [get_cells -of_objects $pin]]
+      lappend cells [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
     }
     lappend paths [list [get_full_name [get_property $end endpoint]] $cells]
   }
