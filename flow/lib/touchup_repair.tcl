@@ -34,6 +34,7 @@ proc time_last_round {} {
     read_checked_sdc $flow_dir/$level/$touchup_sdc
     set_propagated_clock [all_clocks]
   }
+  set ::touchup_extracted_cells [llength [[ord::get_db_block] getInsts]]
 }
 
 if {[info exists ::env(TOUCHUP_ONLY_IF_FAILING)] && $::env(TOUCHUP_ONLY_IF_FAILING)} {
@@ -129,7 +130,19 @@ proc gated_step {label command {guard_ps ""}} {
   puts [format "Touch-up step %s: WNS %.1f to %.1f ps, TNS %.1f to %.1f ps, %s" $label $wns_before $wns \
     $tns_before $tns [expr {$kept ? "kept" : "taken back"}]]
   if {!$kept} {
+    # A net whose connections a step changed is timed on its placement estimate from then on, and taking the step
+    # back does not give it its extracted parasitics again: on the lane's first round of the clean build of 5b2b1c8,
+    # two clock splits taken back left WNS at -27.5 ps and TNS at -4,626 ps, from +3.1 and 0 before them, and the
+    # hold step that followed read that clock. Where no kept step has changed a connection, the connections are the
+    # extraction's again after the take-back, and the file is read once more.
+    set added [expr {[llength [[ord::get_db_block] getInsts]] > [dict size $masters]}]
     take_back_step $masters
+    if {$added && [info exists ::touchup_extracted_cells] && [dict size $masters] == $::touchup_extracted_cells} {
+      foreach corner {SS FF} {
+        read_spef -corner $corner $::build_dir/${::touchup_from}_after.spef
+      }
+      puts "Touch-up step $label: its nets' extracted parasitics read again"
+    }
     lassign [setup_figures] wns tns
     puts [format "Touch-up step %s taken back: WNS %.1f ps, TNS %.1f ps" $label $wns $tns]
   }
