@@ -557,3 +557,23 @@ The table lists every run by stage reached.
      - 0
      - not reached
      - not read
+   * - lane, clean build of ``5b2b1c8`` (``signoff-clean-build``)
+     - ``5b2b1c8``
+     - pdd_lane
+     - final; SIGNOFF OPEN, 27 passed, ``rtl`` on its ``tool:`` row
+     - +0.0014 (sign-off, SS)
+     - 0
+     - +0.0075 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 62,309 (die)
+   * - top of that build (``signoff-clean-build``)
+     - ``5b2b1c8``
+     - pdd_top
+     - detailed route, stopped at the landing of its records (423 violations at the latest pass read)
+     - -0.0252 (global route)
+     - -0.054
+     - -0.0171 (global route)
+     - 0
+     - not reached
+     - not read

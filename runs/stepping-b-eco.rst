@@ -258,6 +258,21 @@ The hold figure after the repair (-32.8 ps at SS, -23.2 ps at FF, on placement e
 The run was ended by the scratch memory guard in the ECO's detailed route (beside the clean build's top routing and two sign-off runs), so no routed B top exists yet.
 
 
+The ECO at ``26bb9d0`` on a scratch copy of the lane
+-----------------------------------------------------
+
+A scratch copy of the lane's final stepping-A database of the clean build of ``f622412`` (brought forward to
+``26bb9d0``), 4 threads, the ECO of ``26bb9d0``: before the ECO, WNS +3.1 ps and 1,394 data nets over stepping B's
+80 ps.
+Its first sizing kept 1,262 of 1,296 sizes (its give-back rounds took back 10 and then 1; WNS 2.6 ps) and left 157
+nets over the limit, where the ECO before ``26bb9d0`` gave back every size in its third round: it compared the
+changes on failing paths by the timer's names, which drop the escapes of bus brackets that the database keeps, so no
+register's change was ever found.
+Its split step, timed a batch of 100 splits at a time (``efc6e2c``), split 127 nets and left 30 in 278 s, where
+timing the design once a split had been on course for over ten hours.
+The hold step and route were running when the session ended, so this run has no routed figure, and the build that
+followed (clean build of ``5b2b1c8``) did not reach stepping B.
+
 What failed or is open
 ----------------------
 

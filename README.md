@@ -6,8 +6,8 @@ The top level streams the profile to the four lanes in lockstep, defines domains
 
 ![Routed lane](runs/pdd_lane_routed.png)
 
-The routed lane of the present RTL (clean build of `f2b30de`, whose lane is cell for cell that of the later clean builds): 13 memories in facing pairs on the west, the PE array and controllers along the port edge on the east; fill is not drawn.
-`runs/pdd_top_routed.png` is the last routed top, that of `ba8be2d` on the RTL before the three mends below.
+The routed lane of the present RTL (clean build of `5b2b1c8`): 13 memories in facing pairs on the west, the PE array and controllers along the port edge on the east; fill is not drawn.
+`runs/pdd_top_routed.png` is the last routed top, that of `ba8be2d` on the RTL before the four mends below.
 
 The specification is `doc/plan.rst`, the ports, packets and registers are in `doc/interface.rst`, and the design review is `doc/design_review.rst`.
 Run records are in `runs/`.
@@ -15,64 +15,68 @@ Run records are in `runs/`.
 ## Status
 
 The design is not signed off.
-The present RTL carries three mends made after the last top layout: `flag_margin` resets to 8 (`b16c62b`, `runs/multihit-flag-margin.rst`), the port handshakes are cleared from the reset synchronizer's output (`1adb6e3`, `runs/reset-port-entry.rst`), and the four lanes' traceback walks run side by side (`6005802`, `runs/traceback-walks.rst`).
-On it the bench, coverage, mutants and goals pass at both levels, the four-state run and the traceback's own bench pass, and the worst batch period is 25,763 cycles a lane.
+The present RTL carries four mends made after the last top layout: the multihit flag counts a difference of the exact and used begin scores either way, at or over its margin (`5b2b1c8`, `runs/multihit-flag-junction.rst`), `flag_margin` resets to 8 (`b16c62b`, `runs/multihit-flag-margin.rst`), the port handshakes are cleared from the reset synchronizer's output (`1adb6e3`, `runs/reset-port-entry.rst`), and the four lanes' traceback walks run side by side (`6005802`, `runs/traceback-walks.rst`).
+On it `make check` passes (CHECK PASS at `4108df1`, 3 threads, in a fresh clone: the bench, coverage, mutants and goals at both levels, the four-state run and the traceback's own bench), and the worst batch period is 25,763 cycles a lane.
+The multihit flag does not flag every tandem repeat whose records the strip-synchronous rule changes: with the junction near a strip boundary, 606 of 55,765 such envelopes stay unflagged, 164 of them with a domain lost (`model/flag_junction.py`, seed 1; its two bars fail, open items below).
 
 The last finished layout of each level and stepping:
 
 | Level, stepping | Last finished layout | RTL | Sign-off |
 |---|---|---|---|
-| lane, A | clean build of `1554d54` (`make signoff` in a fresh clone), whose lane flow is that of the present commit; the same figures as the clean build of `007cb39` | present | SIGNOFF OPEN, 27 passed, `rtl` open on its `tool:` row; scan, targets, `make rtlsim` pass |
-| lane, B | build of `f2b30de` resumed at `80ad184`, its stages from the second threshold swap on run by hand at `0c1517b` | present | SIGNOFF OPEN, 28 passed, `rtl` open on its `tool:` row |
-| top, A | build of `ba8be2d` | before the three mends | SIGNOFF FAIL, 28 passed, `electrical` failed on 20 pins |
+| lane, A | clean build of `5b2b1c8` (`make -k -j2 signoff` in a fresh clone, brought to `a062e50` during its placement with no change to what its stages read) | present | SIGNOFF OPEN, 27 passed, `rtl` open on its `tool:` row; its scan, target and lockstep checks did not finish |
+| lane, B | build of `f2b30de` resumed at `80ad184`, its stages from the second threshold swap on run by hand at `0c1517b` | before the flag's two-sided rule | SIGNOFF OPEN, 28 passed, `rtl` open on its `tool:` row |
+| top, A | build of `ba8be2d` | before the four mends | SIGNOFF FAIL, 28 passed, `electrical` failed on 20 pins |
 | top, B | none finished | | |
 
-The top of the present RTL has not finished a layout. The clean build of `1554d54`, brought to `2808442` and rebuilt from the top's tree stage with the present clock trunk, routed the top with 0 violations after 27 detailed-route passes (global route setup +14.0 ps, hold +6.7 ps, no overflow) and through its post-route repair (0 violations after 39 passes; setup -38.4 ps, hold +2.5 ps), and its first touch-up round was routing its changes when the records were landed (`runs/signoff-clean-build.rst`, its last section). Its stepping B of the lane was stopped in its ECO's split step, which at its present pace would take over ten hours. No figure of those unfinished runs is counted as met below.
+The clean build of `5b2b1c8` was stopped at the landing of this commit with its top in detailed routing (placed +1.4 ps; global route -25.2 ps setup, -17.1 ps hold, no overflow), the lane's scan shift running and its targets, lockstep run and stepping B not started (`runs/signoff-clean-build.rst`, its last section). No figure of that unfinished top is counted as met below. Its flow is that of the present commit but for `c00f12f`, which the touch-up gained after the build had passed it.
 
 The planned size is 76,000 cells a lane at P = 8, three times the specification's estimate of 25,000 a lane (114,000 in all), since a PE synthesizes to about 4,500 cells; the size check allows 152,000.
 The lane's core is sized from 52% of its final cell and memory areas, and the top's column from 54% of its own.
 
-In the table, a figure of the present RTL names its build; the top has no finished layout of the present RTL, so its rows give the figures of `ba8be2d` on the earlier RTL, marked so, and stay open.
+In the table, a figure of the present RTL names its build; a figure of the RTL before the flag's two-sided rule says so, and the top has no finished layout of the present RTL, so its rows give the figures of `ba8be2d` on the earlier RTL, marked so, and stay open.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| sign-off, lane | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; `rtl` open on its `tool:` row (16 random-run differences, all in cycle 1, on PE 0's last emission stage; `make rtlsim` stands in and passes). On the same lane of `0422c4d` one full run took the check's second reading of the RTL and passed, and the check alone failed | clean build of `007cb39` (`make signoff`); clean build of `0422c4d` | open (tool row) |
+| sign-off, lane | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; `rtl` open on its `tool:` row (6 of 7 items). `make rtlsim` stands in and passed on the RTL before the flag's two-sided rule; it has not run on this lane. On the lane of `0422c4d` one full run took the check's second reading of the RTL and passed, and the check alone failed | clean build of `5b2b1c8` (`make signoff`); clean build of `1554d54` (`make rtlsim`); clean build of `0422c4d` | open (tool row) |
 | sign-off, top | SIGNOFF PASS | no finished layout of the present RTL; earlier RTL: SIGNOFF FAIL, 28 passed, `electrical` failed on 20 pins up to 157.5 ps | build of `ba8be2d` | open |
-| clock transition, every clock-net pin (own check at SS) | at most 60 ps | lane 0 of 15,171 over (worst 55.5 ps); top: present RTL and flow after its post-route repair (unfinished layout), 6 of 7,673 over, worst the lanes' feed buffers' inputs at up to 62.2 ps (`clkbuf_feed_1/A`), the tree's root input 31.0 ps; earlier RTL 0 of 7,603 over (worst 59.1 ps) | clean build of `1554d54` (lane, `check_targets.py`); the same build at `2808442` (top, `check_targets.py --odb eco.odb --spef eco_after.spef`); build of `ba8be2d` | met at the lane; open at the top |
-| clock transition at the sinks (sign-off, TT) | at most 60 ps | lane: sign-off `electrical` passed (figure `clock_slew_ps` 42.8 ps) | clean build of `007cb39` | met at the lane; open at the top |
-| four-state reset simulation | no unknown control output; port controls low from the reset's third edge | pass | `tests/fourstate` at `3d31973` (present RTL) and in the CI run of `1fde659` | met |
-| bench, bit-exact against the model | 12 runs pass | 12 of 12 pass (15 items) at the lane and at the top, RTL | CI run of `1fde659` (`make check`, 6 threads) | met on RTL; netlists open |
-| gate-level simulation of the final netlists | pass from every start | lane 24 of 24; top: earlier RTL 24 of 24 | clean build of `007cb39` (sign-off `gatesim`); build of `ba8be2d` | met at the lane; open at the top |
+| clock transition, every clock-net pin (own check at SS) | at most 60 ps | lane: the closing touch-up round counted no clock pin over 60 ps on its extracted wires (clean build of `5b2b1c8`), and `check_targets.py` 0 of 15,171 over (worst 55.5 ps) on the RTL before the flag's two-sided rule; top: present RTL and flow after its post-route repair (unfinished layout), 6 of 7,673 over, worst the lanes' feed buffers' inputs at up to 62.2 ps (`clkbuf_feed_1/A`), the tree's root input 31.0 ps; earlier RTL 0 of 7,603 over (worst 59.1 ps) | clean build of `1554d54` (lane, `check_targets.py`); the same build at `2808442` (top, `check_targets.py --odb eco.odb --spef eco_after.spef`); build of `ba8be2d` | met at the lane; open at the top |
+| clock transition at the sinks (sign-off, TT) | at most 60 ps | lane: sign-off `electrical` passed (figure `clock_slew_ps` 47.8 ps) | clean build of `5b2b1c8` | met at the lane; open at the top |
+| four-state reset simulation | no unknown control output; port controls low from the reset's third edge | pass | `tests/fourstate` in the clean build of `5b2b1c8` and in `make check` at `4108df1` | met |
+| bench, bit-exact against the model | 12 runs pass | 12 of 12 pass (15 items) at the lane and at the top, RTL | lane sign-off of the clean build of `5b2b1c8`; `make check` at `4108df1` (3 threads) | met on RTL; netlists open |
+| multihit flag on tandem repeats whose records the strip-synchronous rule changes | every one flagged | junction inside one strip: none unflagged of 1,641, 1,662 and 1,596 (seeds 1 to 3); first copy's end near a strip boundary: 606 of 55,765 unflagged, 164 of them with a domain lost | `model/flag_margin.py` and `model/flag_junction.py` at `5b2b1c8` | open |
+| gate-level simulation of the final netlists | pass from every start | lane 24 of 24; top: earlier RTL 24 of 24 | clean build of `5b2b1c8` (sign-off `gatesim`); build of `ba8be2d` | met at the lane; open at the top |
 | cycles a full-size envelope a lane, scaled to P = 8 | at most 27,000 | 25,763, the worst batch period over three workloads (short walks; cheap deletions against random residues; delete runs of 4,064 D steps a walk); 44,465 on the RTL of `640f09a` | bench `workload` at `3d31973`, CI run of `1fde659` (`goals`) | met |
-| coverage, lines / branches | 90% | lane 99.3% / 99.0%; top 98.6% / 98.0% | `signoff --only coverage` at `7f665a5` (lane) and in the CI run of `1fde659` (top) | met |
-| mutants caught | 85% all, 70% control | lane 96.7% / 90.0%; top 90.0% / 90.0% | the same runs | met |
-| lane cells | planned 76,000, at most 152,000 | 85,064 synthesized, 78,211 of them logic (sign-off `size`) | clean build of `007cb39` | met |
-| lane die area (goal `lane_outline`) | at most 62,900 um2 | 62,107.5 um2 (284.688 x 218.160 um; `goals` passed) | clean build of `007cb39` | met |
+| coverage, lines / branches | 90% | lane 99.3% / 99.0%; top 98.6% / 98.0% | lane sign-off of the clean build of `5b2b1c8`; top in the CI run of `1fde659` | met |
+| mutants caught | 85% all, 70% control | lane 96.7% / 90.0%; top 90.0% / 90.0% | the same runs; both pass in `make check` at `4108df1` | met |
+| lane cells | planned 76,000, at most 152,000 | 85,729 synthesized, 78,863 of them logic (sign-off `size`) | clean build of `5b2b1c8` | met |
+| lane die area (goal `lane_outline`) | at most 62,900 um2 | 62,308.5 um2 (284.904 x 218.700 um; `goals` passed) | clean build of `5b2b1c8` | met |
 | block die area (goal `block_outline`) | at most 274,700 um2 | earlier RTL: 267,160 um2 (610.416 x 437.670 um) | top sign-off of `ba8be2d` (`goals`) | open (no finished layout) |
-| setup at SS, lane / top | WNS at least 0 | lane +3.1 ps (sign-off); top: no finished layout of the present RTL (unfinished: +6.5 ps at global route) | clean build of `007cb39` | met at the lane; open at the top |
-| hold at every corner, lane / top | at least 0 | lane +6.3 ps at FF (sign-off); top: no finished layout of the present RTL (unfinished: +7.6 ps at global route) | clean build of `007cb39` | met at the lane; open at the top |
+| setup at SS, lane / top | WNS at least 0 | lane +1.4 ps (sign-off); top: no finished layout of the present RTL (unfinished: -25.2 ps at global route) | clean build of `5b2b1c8` | met at the lane; open at the top |
+| hold at every corner, lane / top | at least 0 | lane +7.5 ps at FF (sign-off); top: no finished layout of the present RTL (unfinished: -17.1 ps at global route) | clean build of `5b2b1c8` | met at the lane; open at the top |
 | flat timing of the top with every lane as gates | no violation | no finished top of the present RTL; earlier RTL: func SS setup -7.7 ps (2 endpoints, lane 1 scan inputs), the other three sessions pass | `flat_timing.py` on the build of `ba8be2d` | open |
-| port registers near the mean arrival | within 53.3 ps | lane 30.8 ps at SS (sign-off `port_skew`, `check_targets.py`) | clean build of `007cb39` | met at the lane |
-| data transition | at most 120 ps | lane within the limit (sign-off `electrical` passed); top: earlier RTL 157.5 ps (20 pins over) | clean build of `007cb39`; sign-off of `ba8be2d` | met at the lane; open at the top |
-| IR drop, lane / top | 1.0% / 1.5% | lane 0.22%; top: earlier RTL, sign-off `ir` passed | clean build of `007cb39` (sign-off); sign-off of `ba8be2d` | met at the lane; open at the top |
-| DRC, LVS, routing | clean | lane: 0 DRC markers outside the stock rules, `lvs` and `routing` passed, 0 router violations; top: earlier RTL `drc`, `lvs` and `routing` passed | clean build of `007cb39` (sign-off); sign-off of `ba8be2d` | met at the lane; open at the top |
-| power on the workload, lane / block | reported | lane 89.7 mW; block: earlier RTL 394.5 mW | clean build of `007cb39` (sign-off); sign-off of `ba8be2d` | lane reported; block open |
-| lane utilization | 52% | 52.4% of 61,026 um2 | clean build of `007cb39` (`check_targets.py`) | met |
-| top utilization (own core) | 54% | present RTL at placement: 50.8% (unfinished build); earlier RTL: 53.4% of 20,374 um2 | clean build of `007cb39` (`placed.json`); `check_targets.py` on `ba8be2d` | open (no finished layout) |
+| port registers near the mean arrival | within 53.3 ps | lane 33.0 ps at SS (sign-off `port_skew`) | clean build of `5b2b1c8` | met at the lane |
+| data transition | at most 120 ps | lane within the limit (sign-off `electrical` passed); top: earlier RTL 157.5 ps (20 pins over) | clean build of `5b2b1c8`; sign-off of `ba8be2d` | met at the lane; open at the top |
+| IR drop, lane / top | 1.0% / 1.5% | lane 0.23%; top: earlier RTL, sign-off `ir` passed | clean build of `5b2b1c8` (sign-off); sign-off of `ba8be2d` | met at the lane; open at the top |
+| DRC, LVS, routing | clean | lane: 0 DRC markers outside the stock rules, `lvs` and `routing` passed, 0 router violations; top: earlier RTL `drc`, `lvs` and `routing` passed | clean build of `5b2b1c8` (sign-off); sign-off of `ba8be2d` | met at the lane; open at the top |
+| power on the workload, lane / block | reported | lane 89.8 mW; block: earlier RTL 394.5 mW | clean build of `5b2b1c8` (sign-off); sign-off of `ba8be2d` | lane reported; block open |
+| lane utilization | 52% | 52.3% of 61,225 um2 (sign-off `utilisation_pct`) | clean build of `5b2b1c8` | met |
+| top utilization (own core) | 54% | present RTL at placement: 50.8% of 20,385 um2 (unfinished build); earlier RTL: 53.4% of 20,374 um2 | clean build of `5b2b1c8` (`placed.json`); `check_targets.py` on `ba8be2d` | open (no finished layout) |
 | channel between stacked lanes | at most 12 um (plan 2 um) | earlier RTL: 2.02 um | `check_targets.py` at `8fa718b` | open (no finished layout) |
-| SLVT cells, lane / top | at most 25% | lane 3.63%; top: earlier RTL 1.16% | clean build of `007cb39` (`check_targets.py`); `ba8be2d` | met at the lane; open at the top |
-| hold buffers, lane / top | under 10% of cell area (aim 5%) | lane 3.57%; top: earlier RTL 4.62% | clean build of `007cb39` (`check_targets.py`); `ba8be2d` | met at the lane; open at the top |
-| scan shift through every chain | pass | lane 4 chains of 2,638 to 2,639 flops pass; top: earlier RTL 20 chains pass | clean build of `007cb39` (`tests/scan`); `ba8be2d` | met at the lane; open at the top |
+| SLVT cells, lane / top | at most 25% | lane 3.63% on the RTL before the flag's two-sided rule; top: earlier RTL 1.16% | clean build of `007cb39` (`check_targets.py`); `ba8be2d` | met at the lane; open at the top |
+| hold buffers, lane / top | under 10% of cell area (aim 5%) | lane 3.57% on the RTL before the flag's two-sided rule; top: earlier RTL 4.62% | clean build of `007cb39` (`check_targets.py`); `ba8be2d` | met at the lane; open at the top |
+| scan shift through every chain | pass | lane 4 chains of 2,638 to 2,639 flops pass on the RTL before the flag's two-sided rule, not run on the present lane; top: earlier RTL 20 chains pass | clean build of `007cb39` (`tests/scan`); `ba8be2d` | open |
 | timing views against flat timing | stated | earlier RTL: lane of `8fa718b` within 7.7 ps at every port and corner; into lane 1's scan inputs from the top, the views read 11.4 ps more slack than flat timing at `ba8be2d` | `make abstract-accuracy`; flat and sign-off reports | open for the present RTL |
-| stepping B at both levels | SIGNOFF PASS | lane SIGNOFF OPEN, 28 passed (`frozen`, `electrical`, `slack` among them), `rtl` open on its `tool:` row, setup +3.4 ps, hold +8.0 ps at FF, 0.01% of stepping A's cells moved; top: none finished | lane: build of `f2b30de` resumed at `80ad184`, stages from the second threshold swap by hand at `0c1517b` | open |
+| stepping B at both levels | SIGNOFF PASS | RTL before the flag's two-sided rule: lane SIGNOFF OPEN, 28 passed (`frozen`, `electrical`, `slack` among them), `rtl` open on its `tool:` row, setup +3.4 ps, hold +8.0 ps at FF, 0.01% of stepping A's cells moved; top: none finished | lane: build of `f2b30de` resumed at `80ad184`, stages from the second threshold swap by hand at `0c1517b` | open |
 
 Open items:
 
-- The top of the present RTL past detailed routing (post-route repair, touch-up, GDS, sign-off, scan, flat timing, targets, its `runs/signoff.csv` row) and its stepping B; stepping B of the lane by one make command (its last finished layout ran its last stages by hand); then `make handoff` and the views' accuracy.
-- `pdd_top:electrical:slew/func/SS` and `pdd_top:electrical:slew/shift/SS`: a run of `161c4db` from a clean checkout read two clock-path pins of the routed top over the constraints' 60 ps at SS in both modes, `clkbuf_0_clk_port_root/A` 78.51 ps and `slewbuf_split_7020060/Y` 70.82 ps, which the sign-off command did not show. Causes and changes are in `runs/clock-path-transitions.rst`: the clock trunk from the port to the tree's root is now buffered in branches of evenly spaced buffers, and the touch-up finds a clock path by the timer and sizes a buffer that it puts there to the clock limit. On the routed top of the present flow the root's input reads 36.0 ps before its post-route repair and 31.0 ps after it, and no trunk pin more, while the inputs of the lanes' feed buffers, which the trunk does not touch, read up to 62.2 ps after it; the touch-up, which sizes drivers over their limits and puts in the split buffers, had not finished its first round on that top, whose transition step did not list the feed's driver among the nets over the limit (why is not read). Both stay open until a routed top of the present flow is measured after its last stage.
-- Stepping B's ECO: its first sizing gives back every size (1,296 drivers, WNS 3.1 to 2.2 ps against its guard), and its split step then times the whole design once for each of the lane's 1,394 slow data nets, about two nets a minute, so that the lane's stepping B cannot finish in a session (`runs/signoff-clean-build.rst`, last section).
+- The top of the present RTL past detailed routing (post-route repair, touch-up, GDS, sign-off, scan, flat timing, targets, its `runs/signoff.csv` row), the lane's and the top's stepping B of the present RTL, and the lane's scan, target and lockstep checks on the clean build of `5b2b1c8`; then `make handoff` and the views' accuracy. A clean `make -k -j2 signoff` takes longer than a session: the lane's final database came 3 hours 52 minutes after the clone, and the top reached its detailed route 35 minutes after that.
+- The multihit flag (`runs/multihit-flag-junction.rst`, the specification's Multihit flag section): it is a test on each row's forward terms, and on tandem repeats with the first copy's end from two rows before to seven rows after a strip's last row and random special states (`model/flag_junction.py`, seed 1) it leaves 606 of the 55,765 envelopes whose records the rule changes unflagged, 164 of them with a domain lost, against 864 and 312 under the rule before `5b2b1c8`; both of that check's bars fail. A probe read no row with both terms in those envelopes: their records move through changes that build up over several rows, or through the backward J. A backward-side test of the same form and a margin of 4 each cut the misses in the probe without ending them, and neither is built. On its generated single-domain envelopes the check flags 3,397 of 10,000 (2,882 before), whose flanks often hold weak hits; the margin check's generator flags 2 to 4 in 1,000.
+- `pdd_top:electrical:slew/func/SS` and `pdd_top:electrical:slew/shift/SS`: a run of `161c4db` from a clean checkout read two clock-path pins of the routed top over the constraints' 60 ps at SS in both modes, `clkbuf_0_clk_port_root/A` 78.51 ps and `slewbuf_split_7020060/Y` 70.82 ps, which the sign-off command did not show. Causes and changes are in `runs/clock-path-transitions.rst`: the trunk from the port to the tree's root is buffered in branches of evenly spaced buffers (on the last routed top, root input 31.0 ps after the post-route repair), the lanes' feed buffers stand on the column buffer's line (column net 42.6 ps and feed nets 45.4 ps on the placed top of the clean build of `5b2b1c8`, against inputs of up to 62.2 ps on the last routed top, where they stood halfway on a straight line), and the touch-up sizes the drivers of clock pins over the constraints' clock-path limit in a step of its own, since the timer's report of limit misses lists no pin against that limit. On the lane of the clean build of `5b2b1c8` that step sized one clock driver in each of the first two rounds and the closing round found no clock pin over 60 ps. No routed top of the present flow has been measured after its last stage, so both stay open.
+- The touch-up's split step on clock nets: a clock split taken back left its nets on placement estimates (lane of the clean build of `5b2b1c8`, first round: -27.5 ps and TNS -4,626 ps on estimates after the take-back, -23.4 ps after the round's route, mended by the second round). `c00f12f` reads the extracted parasitics again after such a take-back; it has not run in a build. A split taken back one net at a time (stepping B and the top, `touchup_gate_each_split`) still leaves that net on its estimate until the route.
+- Stepping B's ECO and threshold swap at the present commit have run only on scratch stages: the ECO's first sizing kept 1,262 of 1,296 sizes and its split step split 127 of 157 nets in 278 s in batches of 100 (`runs/stepping-b-eco.rst`); the threshold swap now names cells as the database does (`a062e50`), where before it found 83 of the lane's 10,566 registers and almost none of a failing path's cells.
 - The lane's `rtl` check: its random runs fail under a `tool:` row, and `make rtlsim` stands in (start states other than all zero are not covered). Which reading of the RTL the check takes differs from run to run on the same netlist, and why is not known.
-- The top's detailed routes spend most of their passes on one or two violations in the column's south half, where the logic sits at two to ten times the pin density of the north half (`runs/signoff-clean-build.rst`, last section); a lower placement density was not tried. The post-route repair routes the nets at a violation left after 50 passes in a fresh session; that path has run once.
+- The top's detailed routes spend most of their passes on one or two violations in the column's south half, where the logic sits at two to ten times the pin density of the north half (`runs/signoff-clean-build.rst`); a lower placement density was not tried. The post-route repair routes the nets at a violation left after 50 passes in a fresh session; that path has run once.
 - Carried over from the earlier RTL: the views' scalar check arcs (11 to 13 ps optimistic on lane 1's scan inputs); DRT-1231, whose cause in the router is not traced; the top's B ECO (hold after its repair read -32.8 ps on estimates, not traced); the two fixes that the lane's hold record proposes (`runs/closure-lane-hold-corners.rst`); planned repeaters for the profile nets at stepping B's 80 ps (DR15).
 - The traceback's D run that reaches the last node and its D run that ends at a strip's last row are reached only by the traceback's own bench, not by the block's bench (coverage lists them).
 - The deviation of the strip-synchronous multihit rule from exact multihit (`runs/dr1-multihit.rst`).
