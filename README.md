@@ -23,12 +23,12 @@ The last finished layout of each level and stepping:
 
 | Level, stepping | Last finished layout | RTL | Sign-off |
 |---|---|---|---|
-| lane, A | clean build of `5b2b1c8` (`make -k -j2 signoff` in a fresh clone, brought to `a062e50` during its placement with no change to what its stages read) | present | SIGNOFF OPEN, 27 passed, `rtl` open on its `tool:` row; its scan, target and lockstep checks did not finish |
+| lane, A | clean build of `5b2b1c8` (`make -k -j2 signoff` in a fresh clone, brought to `a062e50` during its placement with no change to what its stages read) | present | SIGNOFF OPEN, 27 passed, `rtl` open on its `tool:` row; scan passes; its target and lockstep checks did not finish |
 | lane, B | build of `f2b30de` resumed at `80ad184`, its stages from the second threshold swap on run by hand at `0c1517b` | before the flag's two-sided rule | SIGNOFF OPEN, 28 passed, `rtl` open on its `tool:` row |
 | top, A | build of `ba8be2d` | before the four mends | SIGNOFF FAIL, 28 passed, `electrical` failed on 20 pins |
 | top, B | none finished | | |
 
-The clean build of `5b2b1c8` was stopped at the landing of this commit with its top in detailed routing (placed +1.4 ps; global route -25.2 ps setup, -17.1 ps hold, no overflow), the lane's scan shift running and its targets, lockstep run and stepping B not started (`runs/signoff-clean-build.rst`, its last section). No figure of that unfinished top is counted as met below. Its flow is that of the present commit but for `c00f12f`, which the touch-up gained after the build had passed it.
+The clean build of `5b2b1c8` was stopped at the landing of this commit with its top in detailed routing (placed +1.4 ps; global route -25.2 ps setup, -17.1 ps hold, no overflow), the lane's scan shift passed, its targets running, and its lockstep run and stepping B not started (`runs/signoff-clean-build.rst`, its last section). No figure of that unfinished top is counted as met below. Its flow is that of the present commit but for `c00f12f`, which the touch-up gained after the build had passed it.
 
 The planned size is 76,000 cells a lane at P = 8, three times the specification's estimate of 25,000 a lane (114,000 in all), since a PE synthesizes to about 4,500 cells; the size check allows 152,000.
 The lane's core is sized from 52% of its final cell and memory areas, and the top's column from 54% of its own.
@@ -64,7 +64,7 @@ In the table, a figure of the present RTL names its build; a figure of the RTL b
 | channel between stacked lanes | at most 12 um (plan 2 um) | earlier RTL: 2.02 um | `check_targets.py` at `8fa718b` | open (no finished layout) |
 | SLVT cells, lane / top | at most 25% | lane 3.63% on the RTL before the flag's two-sided rule; top: earlier RTL 1.16% | clean build of `007cb39` (`check_targets.py`); `ba8be2d` | met at the lane; open at the top |
 | hold buffers, lane / top | under 10% of cell area (aim 5%) | lane 3.57% on the RTL before the flag's two-sided rule; top: earlier RTL 4.62% | clean build of `007cb39` (`check_targets.py`); `ba8be2d` | met at the lane; open at the top |
-| scan shift through every chain | pass | lane 4 chains of 2,638 to 2,639 flops pass on the RTL before the flag's two-sided rule, not run on the present lane; top: earlier RTL 20 chains pass | clean build of `007cb39` (`tests/scan`); `ba8be2d` | open |
+| scan shift through every chain | pass | lane 4 chains of 2,638 to 2,639 flops pass; top: earlier RTL 20 chains pass | clean build of `5b2b1c8` (`tests/scan`); `ba8be2d` | met at the lane; open at the top |
 | timing views against flat timing | stated | earlier RTL: lane of `8fa718b` within 7.7 ps at every port and corner; into lane 1's scan inputs from the top, the views read 11.4 ps more slack than flat timing at `ba8be2d` | `make abstract-accuracy`; flat and sign-off reports | open for the present RTL |
 | stepping B at both levels | SIGNOFF PASS | RTL before the flag's two-sided rule: lane SIGNOFF OPEN, 28 passed (`frozen`, `electrical`, `slack` among them), `rtl` open on its `tool:` row, setup +3.4 ps, hold +8.0 ps at FF, 0.01% of stepping A's cells moved; top: none finished | lane: build of `f2b30de` resumed at `80ad184`, stages from the second threshold swap by hand at `0c1517b` | open |
 
