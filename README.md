@@ -23,12 +23,12 @@ The last finished layout of each level and stepping:
 
 | Level, stepping | Last finished layout | RTL | Sign-off |
 |---|---|---|---|
-| lane, A | clean build of `5b2b1c8` (`make -k -j2 signoff` in a fresh clone, brought to `a062e50` during its placement with no change to what its stages read) | present | SIGNOFF OPEN, 27 passed, `rtl` open on its `tool:` row; scan passes; its target and lockstep checks did not finish |
+| lane, A | clean build of `5b2b1c8` (`make -k -j2 signoff` in a fresh clone, brought to `a062e50` during its placement with no change to what its stages read) | present | SIGNOFF OPEN, 27 passed, `rtl` open on its `tool:` row; scan and targets pass; its lockstep check did not finish |
 | lane, B | build of `f2b30de` resumed at `80ad184`, its stages from the second threshold swap on run by hand at `0c1517b` | before the flag's two-sided rule | SIGNOFF OPEN, 28 passed, `rtl` open on its `tool:` row |
 | top, A | build of `ba8be2d` | before the four mends | SIGNOFF FAIL, 28 passed, `electrical` failed on 20 pins |
 | top, B | none finished | | |
 
-The clean build of `5b2b1c8` was stopped at the landing of this commit with its top in detailed routing (placed +1.4 ps; global route -25.2 ps setup, -17.1 ps hold, no overflow), the lane's scan shift passed, its targets running, and its lockstep run and stepping B not started (`runs/signoff-clean-build.rst`, its last section). No figure of that unfinished top is counted as met below. Its flow is that of the present commit but for `c00f12f`, which the touch-up gained after the build had passed it.
+The clean build of `5b2b1c8` was stopped at the landing of this commit with its top in detailed routing (placed +1.4 ps; global route -25.2 ps setup, -17.1 ps hold, no overflow), the lane's scan shift and targets passed, its lockstep run (`make rtlsim`) running and stepping B not started (`runs/signoff-clean-build.rst`, its last section). No figure of that unfinished top is counted as met below. Its flow is that of the present commit but for `c00f12f`, which the touch-up gained after the build had passed it.
 
 The planned size is 76,000 cells a lane at P = 8, three times the specification's estimate of 25,000 a lane (114,000 in all), since a PE synthesizes to about 4,500 cells; the size check allows 152,000.
 The lane's core is sized from 52% of its final cell and memory areas, and the top's column from 54% of its own.
@@ -39,7 +39,7 @@ In the table, a figure of the present RTL names its build; a figure of the RTL b
 |---|---|---|---|---|
 | sign-off, lane | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; `rtl` open on its `tool:` row (6 of 7 items). `make rtlsim` stands in and passed on the RTL before the flag's two-sided rule; it has not run on this lane. On the lane of `0422c4d` one full run took the check's second reading of the RTL and passed, and the check alone failed | clean build of `5b2b1c8` (`make signoff`); clean build of `1554d54` (`make rtlsim`); clean build of `0422c4d` | open (tool row) |
 | sign-off, top | SIGNOFF PASS | no finished layout of the present RTL; earlier RTL: SIGNOFF FAIL, 28 passed, `electrical` failed on 20 pins up to 157.5 ps | build of `ba8be2d` | open |
-| clock transition, every clock-net pin (own check at SS) | at most 60 ps | lane: the closing touch-up round counted no clock pin over 60 ps on its extracted wires (clean build of `5b2b1c8`), and `check_targets.py` 0 of 15,171 over (worst 55.5 ps) on the RTL before the flag's two-sided rule; top: present RTL and flow after its post-route repair (unfinished layout), 6 of 7,673 over, worst the lanes' feed buffers' inputs at up to 62.2 ps (`clkbuf_feed_1/A`), the tree's root input 31.0 ps; earlier RTL 0 of 7,603 over (worst 59.1 ps) | clean build of `1554d54` (lane, `check_targets.py`); the same build at `2808442` (top, `check_targets.py --odb eco.odb --spef eco_after.spef`); build of `ba8be2d` | met at the lane; open at the top |
+| clock transition, every clock-net pin (own check at SS) | at most 60 ps | lane 0 of 15,211 over (worst 56.3 ps; clean build of `5b2b1c8`, `check_targets.py`); top: present RTL and flow after its post-route repair (unfinished layout), 6 of 7,673 over, worst the lanes' feed buffers' inputs at up to 62.2 ps (`clkbuf_feed_1/A`), the tree's root input 31.0 ps; earlier RTL 0 of 7,603 over (worst 59.1 ps) | clean build of `5b2b1c8` (lane); clean build of `1554d54` at `2808442` (top, `check_targets.py --odb eco.odb --spef eco_after.spef`); build of `ba8be2d` | met at the lane; open at the top |
 | clock transition at the sinks (sign-off, TT) | at most 60 ps | lane: sign-off `electrical` passed (figure `clock_slew_ps` 47.8 ps) | clean build of `5b2b1c8` | met at the lane; open at the top |
 | four-state reset simulation | no unknown control output; port controls low from the reset's third edge | pass | `tests/fourstate` in the clean build of `5b2b1c8` and in `make check` at `4108df1` | met |
 | bench, bit-exact against the model | 12 runs pass | 12 of 12 pass (15 items) at the lane and at the top, RTL | lane sign-off of the clean build of `5b2b1c8`; `make check` at `4108df1` (3 threads) | met on RTL; netlists open |
@@ -62,8 +62,8 @@ In the table, a figure of the present RTL names its build; a figure of the RTL b
 | lane utilization | 52% | 52.3% of 61,225 um2 (sign-off `utilisation_pct`) | clean build of `5b2b1c8` | met |
 | top utilization (own core) | 54% | present RTL at placement: 50.8% of 20,385 um2 (unfinished build); earlier RTL: 53.4% of 20,374 um2 | clean build of `5b2b1c8` (`placed.json`); `check_targets.py` on `ba8be2d` | open (no finished layout) |
 | channel between stacked lanes | at most 12 um (plan 2 um) | earlier RTL: 2.02 um | `check_targets.py` at `8fa718b` | open (no finished layout) |
-| SLVT cells, lane / top | at most 25% | lane 3.63% on the RTL before the flag's two-sided rule; top: earlier RTL 1.16% | clean build of `007cb39` (`check_targets.py`); `ba8be2d` | met at the lane; open at the top |
-| hold buffers, lane / top | under 10% of cell area (aim 5%) | lane 3.57% on the RTL before the flag's two-sided rule; top: earlier RTL 4.62% | clean build of `007cb39` (`check_targets.py`); `ba8be2d` | met at the lane; open at the top |
+| SLVT cells, lane / top | at most 25% | lane 4.62%; top: earlier RTL 1.16% | clean build of `5b2b1c8` (`check_targets.py`); `ba8be2d` | met at the lane; open at the top |
+| hold buffers, lane / top | under 10% of cell area (aim 5%) | lane 3.48%; top: earlier RTL 4.62% | clean build of `5b2b1c8` (`check_targets.py`); `ba8be2d` | met at the lane; open at the top |
 | scan shift through every chain | pass | lane 4 chains of 2,638 to 2,639 flops pass; top: earlier RTL 20 chains pass | clean build of `5b2b1c8` (`tests/scan`); `ba8be2d` | met at the lane; open at the top |
 | timing views against flat timing | stated | earlier RTL: lane of `8fa718b` within 7.7 ps at every port and corner; into lane 1's scan inputs from the top, the views read 11.4 ps more slack than flat timing at `ba8be2d` | `make abstract-accuracy`; flat and sign-off reports | open for the present RTL |
 | stepping B at both levels | SIGNOFF PASS | RTL before the flag's two-sided rule: lane SIGNOFF OPEN, 28 passed (`frozen`, `electrical`, `slack` among them), `rtl` open on its `tool:` row, setup +3.4 ps, hold +8.0 ps at FF, 0.01% of stepping A's cells moved; top: none finished | lane: build of `f2b30de` resumed at `80ad184`, stages from the second threshold swap by hand at `0c1517b` | open |
