@@ -39,7 +39,7 @@ In the table, a figure of the present RTL names its build; a figure of the RTL b
 |---|---|---|---|---|
 | sign-off, lane | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; `rtl` open on its `tool:` row (6 of 7 items). `make rtlsim` stands in and passed on the RTL before the flag's two-sided rule; it has not run on this lane. On the lane of `0422c4d` one full run took the check's second reading of the RTL and passed, and the check alone failed | clean build of `5b2b1c8` (`make signoff`); clean build of `1554d54` (`make rtlsim`); clean build of `0422c4d` | open (tool row) |
 | sign-off, top | SIGNOFF PASS | no finished layout of the present RTL; earlier RTL: SIGNOFF FAIL, 28 passed, `electrical` failed on 20 pins up to 157.5 ps | build of `ba8be2d` | open |
-| clock transition, every clock-net pin (own check at SS) | at most 60 ps | lane 0 of 15,211 over (worst 56.3 ps; clean build of `5b2b1c8`, `check_targets.py`); top: present RTL and flow after its post-route repair (unfinished layout), 6 of 7,673 over, worst the lanes' feed buffers' inputs at up to 62.2 ps (`clkbuf_feed_1/A`), the tree's root input 31.0 ps; earlier RTL 0 of 7,603 over (worst 59.1 ps) | clean build of `5b2b1c8` (lane); clean build of `1554d54` at `2808442` (top, `check_targets.py --odb eco.odb --spef eco_after.spef`); build of `ba8be2d` | met at the lane; open at the top |
+| clock transition, every clock-net pin (own check at SS) | at most 60 ps | lane 0 of 15,211 over (worst 56.3 ps; clean build of `5b2b1c8`, `check_targets.py`); top: RTL before the flag's two-sided rule and flow of `2808442`, after its post-route repair (unfinished layout), 6 of 7,673 over, worst the lanes' feed buffers' inputs at up to 62.2 ps (`clkbuf_feed_1/A`), the tree's root input 31.0 ps; earlier RTL 0 of 7,603 over (worst 59.1 ps) | clean build of `5b2b1c8` (lane); clean build of `1554d54` at `2808442` (top, `check_targets.py --odb eco.odb --spef eco_after.spef`); build of `ba8be2d` | met at the lane; open at the top |
 | clock transition at the sinks (sign-off, TT) | at most 60 ps | lane: sign-off `electrical` passed (figure `clock_slew_ps` 47.8 ps) | clean build of `5b2b1c8` | met at the lane; open at the top |
 | four-state reset simulation | no unknown control output; port controls low from the reset's third edge | pass | `tests/fourstate` in the clean build of `5b2b1c8` and in `make check` at `4108df1` | met |
 | bench, bit-exact against the model | 12 runs pass | 12 of 12 pass (15 items) at the lane and at the top, RTL | lane sign-off of the clean build of `5b2b1c8`; `make check` at `4108df1` (3 threads) | met on RTL; netlists open |
